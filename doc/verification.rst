@@ -594,8 +594,8 @@ The two draws gave the results in the following table.
 ==============================  ==========  ========  =====  ========  ======
 Level and draw                  Run         Caught    Bar    Percent   Result
 ==============================  ==========  ========  =====  ========  ======
-``bf_top``, all modules         m03         25 of 30  85%    83.3%     open
-``bf_top``, control logic       m03         16 of 20  70%    80.0%     pass
+``bf_top``, all modules         m04         25 of 30  85%    83.3%     open
+``bf_top``, control logic       m04         16 of 20  70%    80.0%     pass
 ``bf_slice``, all modules       present     26 of 30  85%    86.7%     pass
 ``bf_slice``, control logic     present     15 of 20  70%    75.0%     pass
 ==============================  ==========  ========  =====  ========  ======
@@ -613,16 +613,26 @@ Mutant                  Change                              Reason
 top 0                   slice 5 ``set_done`` ignores set    ``wgt_dist`` reads ``set_done`` only with
                         starts still waiting                every credit of the set back, when no start
                                                             waits in the slice
-top 11                  slice 1 weight bank 0 enable held   the idle read is of the last row read or of
-                        on                                  a half not in use, so only power changes
-top 13                  slice 4 weight credits counted      slice 4's buffer never fills with three
-                        from those of slice 0               lanes, which leave 22 of 86 cycles of a
-                                                            subcarrier for writes
+top 11                  slice 1 weight bank 0 enable held   the gearbox takes read data only from issued
+                        on                                  reads, and the word it takes at cycle 85 of
+                                                            a subcarrier is shifted out unused, so only
+                                                            power changes
+top 13                  slice 4 weight credits counted      with three lanes a compute read leaves the
+                        from those of slice 0               bank free at least one cycle in four, so a
+                                                            word write waits at most three cycles and
+                                                            slice 4 falls at most one cycle behind a
+                                                            group sent at one weight a cycle. No energy
+                                                            stream runs while a set loads, and slice 4
+                                                            gets no group within 1,024 beats of its
+                                                            last, so its buffer never holds more than
+                                                            a few entries
 top 30                  slice 7 ``set_open`` reset value    the top forwards no weight beat to a slice
                                                             before a set start
-top 31                  slice 3 ``square_last`` inverted    ``set_done`` rises about 8 cycles early, and
-                                                            the passes reach the last energy word about
-                                                            128 cycles after they start
+top 31                  slice 3 ``square_last`` inverted    ``set_done`` rises about 7 cycles early.
+                                                            Slice 3's last group is group 35, so its
+                                                            ``set_done`` is settled about 1,700 cycles
+                                                            before the set's last beat reaches the top,
+                                                            which reads it only after that beat
 slice 9                 ``reset_energy_n`` stuck at 1       after a core reset a stream left running
                                                             ends within 128 cycles, which only delays
                                                             the next set's first energy writes, and
@@ -657,3 +667,12 @@ its three-lane build, and none was shown by a proof. For survivors 21,
 90, 104 and 110, the eleven runs were repeated with a display of the
 stall condition added to a copy of ``wgt_wr``, and ``wgt_wr`` never
 stalled in any of them.
+
+Top survivors 13 and 31 were checked the same way in run m04. A copy of
+the RTL carried each mutant under a plusarg, with displays of the weight
+buffer's fill and of the set completion times. Over the eleven runs,
+slice 4's weight buffer held at most two entries with mutant 13, as
+without it. In the workload run, slice 3's ``set_done`` rose 1,598 ns
+before the top took the set's last beat and 1,633 ns before the passes
+started. Mutant 31 moved that edge about 7 cycles earlier and changed
+nothing else that the top sees.

@@ -18,5 +18,6 @@ signoff:
 	$(SIGNOFF) run signoff/bf_slice.toml || failed="$$failed bf_slice"; \
 	$(SIGNOFF) run signoff/bf_top.toml || failed="$$failed bf_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory top-power-sources-check || failed="$$failed power-sources"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks ran without a failure"

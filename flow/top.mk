@@ -72,9 +72,11 @@ TOP_CTS_ROOT_BUFFER  := BUFx24_ASAP7_75t_SL
 TOP_CTS_BUFFERS      := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
 # Tree: stock (the tree builder over every sink) or trunk (placed inverter
-# trunk with taps at the slice pairs, records t07 and t08). The trunk's
-# wire RC is M6 at double width: half the platform's 11.86 ohm/um.
-TOP_TREE                    := stock
+# trunk with taps at the slice pairs, records t07 to t09). The trunk's
+# wire RC is M6 at double width: half the platform's 11.86 ohm/um. The
+# trunk reaches the slice pins 50 to 170 ps sooner than the stock tree and
+# leaves a sixth of its setup TNS (run t09).
+TOP_TREE                    := trunk
 TOP_TRUNK_BUFFER            := INVx13_ASAP7_75t_SL
 TOP_TRUNK_STEP_UM           := 180
 TOP_TRUNK_TAP_OFFSET_UM     := 6
@@ -102,11 +104,12 @@ TOP_ROUTE_STOP_SETUP_PS := -300
 TOP_ROUTE_STOP_HOLD_PS  := -200
 TOP_GRT_REPAIR       := 1
 TOP_DRT_END_ITER     := 64
+TOP_SPINE_BUFFER     := BUFx8_ASAP7_75t_SL
 
 TOP_ENV = THREADS=$(TOP_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   SRAM_LEFS="$(SRAM_LEFS)" SS_LIBS="$(SS_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
   DONT_USE="$(DONT_USE)" SET_RC=$(SET_RC) MAKE_TRACKS=$(MAKE_TRACKS) \
-  TAP_CELL=$(TAP_CELL) TIE_LO="$(TIE_LO)" \
+  TAP_CELL=$(TAP_CELL) TIE_LO="$(TIE_LO)" TIE_HI="$(TIE_HI)" \
   TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
   CHANNEL_UM=$(TOP_CHANNEL_UM) WEST_MARGIN_UM=$(TOP_WEST_MARGIN_UM) \
@@ -146,6 +149,7 @@ TOP_CTS_SETTINGS   := TOP_TREE TOP_TRUNK_BUFFER TOP_TRUNK_STEP_UM TOP_TRUNK_TAP_
   TOP_TRUNK_CLUSTER_DIAMETER_UM TOP_CLOCK_WIRE_LAYER TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_SLICE_BUDGET_PS \
   TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS SS_LIBS FF_LIBS SRAM_LIBS
 TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
+  TOP_SPINE_BUFFER TIE_LO TIE_HI \
   TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_DRT_END_ITER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
 TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS
 TOP_FF_MACRO_LIBS  := $(SLICE_VIEWS)/bf_slice_ff.lib $(PLL_VIEWS)/fracn_pll_ff.lib
@@ -257,6 +261,7 @@ $(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/cts.odb
 	  SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" ROUTE_STOP_SETUP_PS=$(TOP_ROUTE_STOP_SETUP_PS) \
 	  ROUTE_STOP_HOLD_PS=$(TOP_ROUTE_STOP_HOLD_PS) DRT_END_ITER=$(TOP_DRT_END_ITER) GRT_REPAIR=$(TOP_GRT_REPAIR) \
+	  SPINE_BUFFER=$(TOP_SPINE_BUFFER) \
 	  $(TOP_BACKEND) flow/top/route.tcl)
 
 # The slices' GDS is merged by cell name. The fakeram macros and the PLL
@@ -286,11 +291,66 @@ $(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/route.odb
 	@mv -f $(TOP_OUT)/final.odb.new $@
 
 # ----------------------------------------------------------------------------
+# Power sources
+# ----------------------------------------------------------------------------
+
+# The bump feed points in the top's sign-off configuration come from the
+# power grid of the floorplan database. The database is not a prerequisite,
+# so that these targets never start the top's stages.
+TOP_SOURCES_DB    ?= $(TOP_OUT)/floorplan.odb
+TOP_SOURCES_TOML  ?= signoff/bf_top.toml
+TOP_SOURCES_WORK  := $(WORK)/sources
+TOP_SOURCES_OUT   := $(TOP_SOURCES_WORK)/power_sources.toml
+TOP_SOURCES_BEGIN := \# BEGIN generated power sources
+TOP_SOURCES_END   := \# END generated power sources
+
+define top_power_sources
+@test -f $(TOP_SOURCES_DB) || { echo "FAILED: no database $(TOP_SOURCES_DB)"; exit 1; }
+@mkdir -p $(TOP_SOURCES_WORK)
+@rm -f $(TOP_SOURCES_OUT)
+@STAGE_IN=$(TOP_SOURCES_DB) SOURCES_OUT=$(TOP_SOURCES_OUT) $(NICE) $(OPENROAD) -threads 1 \
+  -no_init -no_splash -exit flow/top/power_sources.tcl > $(TOP_SOURCES_WORK)/power_sources.log 2>&1 && \
+  test -s $(TOP_SOURCES_OUT) || \
+  { tail -20 $(TOP_SOURCES_WORK)/power_sources.log; echo "FAILED: see $(TOP_SOURCES_WORK)/power_sources.log"; exit 1; }
+@grep "^power_sources:" $(TOP_SOURCES_WORK)/power_sources.log
+endef
+
+# The block between the markers is replaced, and the result must validate
+# before it is written back
+top-power-sources:
+	$(top_power_sources)
+	@awk -v block=$(TOP_SOURCES_OUT) -v begin='$(TOP_SOURCES_BEGIN)' -v end='$(TOP_SOURCES_END)' ' \
+	  $$0 == end { if (!inside) bad = 1; inside = 0; ends++ } \
+	  !inside { print } \
+	  $$0 == begin { if (begins++) bad = 1; inside = 1; while ((getline line < block) > 0) print line } \
+	  END { if (bad || begins != 1 || ends != 1) exit 1 }' \
+	  $(TOP_SOURCES_TOML) > $(TOP_SOURCES_WORK)/spliced.toml || \
+	  { echo "FAILED: $(TOP_SOURCES_TOML) needs exactly one pair of power sources markers"; exit 1; }
+	@$(SIGNOFF) validate $(TOP_SOURCES_WORK)/spliced.toml
+	@cat $(TOP_SOURCES_WORK)/spliced.toml > $(TOP_SOURCES_TOML)
+	@echo "power sources written into $(TOP_SOURCES_TOML)"
+
+top-power-sources-check:
+	$(top_power_sources)
+	@awk -v begin='$(TOP_SOURCES_BEGIN)' -v end='$(TOP_SOURCES_END)' ' \
+	  $$0 == end { if (!inside) bad = 1; inside = 0; ends++ } \
+	  inside { print } \
+	  $$0 == begin { if (begins++) bad = 1; inside = 1 } \
+	  END { if (bad || begins != 1 || ends != 1) exit 1 }' \
+	  $(TOP_SOURCES_TOML) > $(TOP_SOURCES_WORK)/committed.toml || \
+	  { echo "FAILED: $(TOP_SOURCES_TOML) needs exactly one pair of power sources markers"; exit 1; }
+	@diff -u $(TOP_SOURCES_WORK)/committed.toml $(TOP_SOURCES_OUT) > $(TOP_SOURCES_WORK)/sources.diff || \
+	  { head -40 $(TOP_SOURCES_WORK)/sources.diff; \
+	    echo "CHECK FAIL: power sources in $(TOP_SOURCES_TOML) differ from the generator, run make top-power-sources"; exit 1; }
+	@echo "PASS: power sources in $(TOP_SOURCES_TOML) match the generator"
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-congestion top-image top-clean-stamps
 .PHONY: top-scan top-cts top-route top-final
+.PHONY: top-power-sources top-power-sources-check
 
 top-scan: $(TOP_OUT)/scan.odb
 top-cts: $(TOP_OUT)/cts.odb

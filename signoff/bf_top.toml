@@ -24,8 +24,12 @@ gds   = "build/bf_top/final.gds"
 # Digital bumps stand on a 50 um grid for each rail on the M9 mesh, VSS
 # offset from VDD by 25 um both ways, and none over the PLL corner. The
 # analog pair stands over the PLL, VDDA to the west and VSSA to the east.
-# Each 16 um pad feeds the M9 strap under it at three points, 6 um apart.
+# Each 16 um pad feeds every M9 strap of its net under it at three points,
+# 6 um apart. The points are generated from the top's power grid, and
+# make top-power-sources-check fails when they are out of date.
 [power]
+# BEGIN generated power sources
+# Written by flow/top/power_sources.tcl (make top-power-sources)
 sources.VDD = [
   ["M9", 3.08, 19.0], ["M9", 3.08, 25.0], ["M9", 3.08, 31.0], ["M9", 53.08, 19.0],
   ["M9", 53.08, 25.0], ["M9", 53.08, 31.0], ["M9", 103.08, 19.0], ["M9", 103.08, 25.0],
@@ -253,13 +257,14 @@ sources.VSS = [
   ["M9", 778.08, 456.0]
 ]
 sources.VDDA = [
-  ["M9", 780.788, 19.0], ["M9", 780.788, 25.0], ["M9", 780.788, 31.0], ["M9", 790.788, 19.0],
-  ["M9", 790.788, 25.0], ["M9", 790.788, 31.0]
+  ["M9", 780.032, 19.8], ["M9", 780.032, 25.8], ["M9", 780.032, 31.8], ["M9", 790.032, 19.8],
+  ["M9", 790.032, 25.8], ["M9", 790.032, 31.8]
 ]
 sources.VSSA = [
-  ["M9", 805.788, 19.0], ["M9", 805.788, 25.0], ["M9", 805.788, 31.0], ["M9", 815.788, 19.0],
-  ["M9", 815.788, 25.0], ["M9", 815.788, 31.0]
+  ["M9", 805.032, 19.8], ["M9", 805.032, 25.8], ["M9", 805.032, 31.8], ["M9", 815.032, 19.8],
+  ["M9", 815.032, 25.8], ["M9", 815.032, 31.8]
 ]
+# END generated power sources
 
 # ============================================================================
 # Modes

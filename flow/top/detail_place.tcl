@@ -29,6 +29,45 @@ repair_design
 global_connect
 
 # ----------------------------------------------------------------------------
+# Paths from pin to pin
+# ----------------------------------------------------------------------------
+
+# The placer keeps a gate on a path from an input port to an output port
+# next to its registers, which left lyr_tlast to lyr_tready 56 ps short
+# with the two pins side by side. The gates and buffers of such paths are
+# moved to the middle of their two ports before legalisation.
+proc pin_centre {pin} {
+  set block [ord::get_db_block]
+  if {[get_property $pin is_port]} {
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[[$block findITerm [get_full_name $pin]] getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set moves [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -to [all_outputs] \
+    -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set pins [[$path_end path] pins]
+  lassign [pin_centre [lindex $pins 0]] x1 y1
+  lassign [pin_centre [lindex $pins end]] x2 y2
+  foreach pin [lrange $pins 1 end-1] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    dict set moves $name [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
+}
+dict for {name location} $moves {
+  set inst [$block findInst $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+puts "detail_place: [dict size $moves] cells of paths from pin to pin moved between their pins"
+
+# ----------------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------------
 
@@ -41,7 +80,6 @@ detailed_placement
 # Long wires between the units and the slice pins are buffered and their
 # drivers sized here, with scan_en held at 0, so that the placed slack
 # reads what the tree stage starts from.
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -verbose
 global_connect

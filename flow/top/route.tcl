@@ -237,14 +237,146 @@ dict for {key offsets} $phases {
 # Global route
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis gives each constant one tie cell, so the slice_id pins of all
+# eight slices hang on two nets that span the die. Each load gets its own.
+foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters in the spine
+# ----------------------------------------------------------------------------
+
+# The slices block M1 to M6 and M7 runs north-south, so a net cannot cross
+# a slice row from west to east. The placer does not know that, and the
+# global router's first routes ran straight across the slices, which took
+# it over an hour of congestion iterations to undo. A load on the far side
+# of a slice from its driver, in the same row, gets a buffer in the spine
+# above its own channel, so that both halves of the net have a short route
+# along the channels and the spine.
+proc pin_xy {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set block [ord::get_db_block]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bf_slice"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set row_bottoms [lsort -integer [dict keys $rows]]
+if {[llength $row_bottoms] != 2} {
+  error "route: expected two rows of slices, found [llength $row_bottoms]"
+}
+set south_top  [lindex [lindex [dict get $rows [lindex $row_bottoms 0]] 0] 2]
+set spine_y    [expr {($south_top + [lindex $row_bottoms 1]) / 2}]
+
+set master [[ord::get_db] findMaster $::env(SPINE_BUFFER)]
+if {$master eq "NULL"} {
+  error "route: no cell $::env(SPINE_BUFFER) for the spine repeaters"
+}
+set input_pin  A
+set output_pin Y
+set repeaters 0
+set repeated_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    continue
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+
+  # Far loads, grouped by the channel they stand in
+  set groups [dict create]
+  foreach load $loads {
+    lassign [pin_xy $load] load_x load_y
+    foreach bottom $row_bottoms {
+      foreach slice [dict get $rows $bottom] {
+        lassign $slice x1 x2 y2
+        if {$driver_y > $bottom && $driver_y < $y2 && $load_y > $bottom && $load_y < $y2 && \
+            min($driver_x, $load_x) < $x1 && max($driver_x, $load_x) > $x2} {
+          set channel [llength [lmap s [dict get $rows $bottom] {expr {[lindex $s 1] <= $load_x ? 1 : [continue]}}]]
+          dict lappend groups $channel $load
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $groups]} {
+    continue
+  }
+  incr repeated_nets
+  dict for {channel members} $groups {
+    set xs [lmap load $members {lindex [pin_xy $load] 0}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set name "spine_repeater_$repeaters"
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    foreach load $members {
+      $load disconnect
+      $load connect $new_net
+    }
+    [$buffer findITerm $input_pin] connect $net
+    [$buffer findITerm $output_pin] connect $new_net
+    $buffer setLocation $x [expr {$spine_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr repeaters
+  }
+}
+puts "route: $repeaters repeaters in the spine on $repeated_nets nets that would cross a slice"
+
+detailed_placement
+global_connect
+if {[check_supply_pins] + [check_supply_grid] > 0} {
+  error "route: supplies incomplete after the repeaters"
+}
+
 pin_access
+
+# Clock nets go to the global router without the tree builder's
+# non-default rules; the trunk's own rule stays. With them, every set of
+# congestion iterations that ended with overflow dropped the rule of one
+# net (GRT-0273) and began again, and a trial route of the top was still in
+# global routing after 75 minutes.
+set ndr_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets clock nets"
 
 # Congestion is allowed here only so that its size can be reported; any
 # overflow stops the stage below, before detailed routing.
 proc route_globally {congestion} {
-  tee -quiet -variable messages [list global_route -congestion_iterations 50 -allow_congestion \
+  tee -variable messages [list global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $congestion -verbose]
-  puts $messages
   set overflow -1
   foreach line [split $messages "\n"] {
     if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {

@@ -1,0 +1,164 @@
+# ============================================================================
+# power_sources.tcl : bf_top bump feed points for sign-off
+# ============================================================================
+
+source flow/top/load.tcl
+
+read_db $::env(STAGE_IN)
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set m9    [[ord::get_db_tech] findLayer M9]
+
+# ----------------------------------------------------------------------------
+# Bump plan
+# ----------------------------------------------------------------------------
+
+# Every rail has 16 um pads on a 50 um grid. VSS stands 25 um east and
+# north of VDD. Each pad feeds every M9 strap of its net under it at three
+# points 6 um apart along the strap.
+set pitch      [dbu 50]
+set stagger    [dbu 25]
+set pad_half   [dbu 8]
+set point_step [dbu 6]
+
+# ----------------------------------------------------------------------------
+# M9 straps
+# ----------------------------------------------------------------------------
+
+set straps [dict create]
+foreach name {VDD VSS VDDA VSSA} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "power_sources: no net $name"
+  }
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$boxes eq {}} {
+    error "power_sources: $name has no M9 strap"
+  }
+  dict set straps $name [lsort -integer -index 0 $boxes]
+}
+
+proc on_strap {name x y} {
+  foreach box [dict get $::straps $name] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Three points on the centre line of every strap of the net whose centre
+# line passes under the pad
+proc feed_points {name x y} {
+  set points {}
+  foreach box [dict get $::straps $name] {
+    lassign $box x0 y0 x1 y1
+    set centre [expr {($x0 + $x1) / 2}]
+    if {abs($centre - $x) > $::pad_half || $y < $y0 || $y > $y1} {
+      continue
+    }
+    foreach offset [list -$::point_step 0 $::point_step] {
+      set point_y [expr {$y + $offset}]
+      if {![on_strap $name $centre $point_y]} {
+        error "power_sources: $name point ([microns $centre], [microns $point_y]) of the pad at\
+          ([microns $x], [microns $y]) lies off every $name strap"
+      }
+      lappend points [list $centre $point_y]
+    }
+  }
+  if {$points eq {}} {
+    error "power_sources: no $name strap under the pad at ([microns $x], [microns $y])"
+  }
+  return $points
+}
+
+# ----------------------------------------------------------------------------
+# PLL corner
+# ----------------------------------------------------------------------------
+
+set plls [find_macros fracn_pll *]
+if {[llength $plls] != 1} {
+  error "power_sources: expected one fracn_pll instance, found [llength $plls]"
+}
+set pll  [lindex $plls 0]
+set halo [$pll getHalo]
+if {$halo eq "NULL"} {
+  error "power_sources: [$pll getName] has no halo"
+}
+set pll_box [$pll getBBox]
+set ring_x0 [expr {[$pll_box xMin] - [$halo xMin]}]
+set ring_y0 [expr {[$pll_box yMin] - [$halo yMin]}]
+set ring_x1 [expr {[$pll_box xMax] + [$halo xMax]}]
+set ring_y1 [expr {[$pll_box yMax] + [$halo yMax]}]
+
+# ----------------------------------------------------------------------------
+# Digital bumps
+# ----------------------------------------------------------------------------
+
+# The VDD grid starts on the westmost VDD strap and half a pitch above the
+# south die edge. A pad is kept where its centre and feed points lie in
+# the core and it stays clear of the PLL ring.
+lassign [lindex [dict get $straps VDD] 0] west_x0 - west_x1
+set vdd_x [expr {($west_x0 + $west_x1) / 2}]
+set vdd_y [expr {[$die yMin] + $pitch / 2}]
+
+set sources [dict create]
+foreach {name shift} [list VDD 0 VSS $stagger] {
+  set points {}
+  for {set y [expr {$vdd_y + $shift}]} {$y + $point_step <= [$core yMax]} {incr y $pitch} {
+    if {$y - $point_step < [$core yMin]} {
+      continue
+    }
+    for {set x [expr {$vdd_x + $shift}]} {$x <= [$core xMax]} {incr x $pitch} {
+      if {$x - $pad_half < $ring_x1 && $x + $pad_half > $ring_x0 &&
+          $y - $pad_half < $ring_y1 && $y + $pad_half > $ring_y0} {
+        continue
+      }
+      lappend points {*}[feed_points $name $x $y]
+    }
+  }
+  dict set sources $name $points
+}
+
+# ----------------------------------------------------------------------------
+# Analog bumps
+# ----------------------------------------------------------------------------
+
+# Both pads are centred on the PLL in y, VDDA flush with its west edge and
+# VSSA flush with its east edge
+set pll_y [expr {([$pll_box yMin] + [$pll_box yMax]) / 2}]
+dict set sources VDDA [feed_points VDDA [expr {[$pll_box xMin] + $pad_half}] $pll_y]
+dict set sources VSSA [feed_points VSSA [expr {[$pll_box xMax] - $pad_half}] $pll_y]
+
+# ----------------------------------------------------------------------------
+# TOML
+# ----------------------------------------------------------------------------
+
+set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set lines [list "# Written by flow/top/power_sources.tcl (make top-power-sources)"]
+foreach name {VDD VSS VDDA VSSA} {
+  set points [dict get $sources $name]
+  set items  [lmap point $points {
+    format {["M9", %s, %s]} [expr {[lindex $point 0] / $scale}] [expr {[lindex $point 1] / $scale}]
+  }]
+  set rows {}
+  for {set first 0} {$first < [llength $items]} {incr first 4} {
+    lappend rows "  [join [lrange $items $first [expr {$first + 3}]] {, }]"
+  }
+  lappend lines "sources.$name = \[" [join $rows ",\n"] "\]"
+  puts "power_sources: $name [llength $points] points"
+}
+
+set file [open $::env(SOURCES_OUT) w]
+puts $file [join $lines \n]
+close $file
