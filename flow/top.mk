@@ -94,12 +94,14 @@ TOP_SETUP_MARGIN_PS  := 5
 TOP_HOLD_MARGIN_PS   := 15
 
 # Routing on the top's layers; the clock keeps to M4 to M7. The stop
-# limits are wider than the slice's while the top's known misses stand:
-# setup on the slice reset release and the scatter gain select, which the
-# RTL rework addresses, and hold of up to 150 ps on scan links between
-# branches of the stock tree, which the planned trunk removes.
+# limits are wider than the slice's while the top's known misses stand.
+# The top's logic is sparse, and the slices' pins are reached only through
+# the 12 um channels, so the layers keep more of their tracks than in the
+# slice: a five-iteration trial global route of the clock tree database of
+# run t09 left 13,571 overflow with these, against 49,260 with the slice's
+# adjustments.
 TOP_CLOCK_LAYERS     := M4-M7
-TOP_GRT_ADJUSTMENTS  := M1 0.80 M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15
+TOP_GRT_ADJUSTMENTS  := M1 0.80 M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05
 TOP_ROUTE_STOP_SETUP_PS := -300
 TOP_ROUTE_STOP_HOLD_PS  := -200
 TOP_GRT_REPAIR       := 1

@@ -25,6 +25,9 @@ t05     top      placement         -9.0      -0.009      --           --        
 t06     top      placement         -55.9     -0.126      --           --        --       --
 t07     top      clock tree        -128.8    -23.0       +14.3        --        --       8,853
 t08     top      clock tree trial  -95       --          +15          --        --       --
+t09     top      placement         -37.8     -0.070      --           --        --       --
+t09     top      clock tree        -136.6    -3.71       +14.8        --        --       8,494
+t10     top      clock tree        -299.8    -9.36       +14.5        --        --       8,676
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -36,3 +39,8 @@ figures of r07 are the flow's own; its whole sign-off run reads setup
 -44.8 ps at SS and hold -6.7 ps at SS and -7.2 ps at FF, because the
 flow then read the SDC ahead of the parasitics. Run t06 puts the macros on
 the track grid and goes on to the top's back end.
+Run t07's route stage stopped after global routing with 32 overflow (at
+the PLL ring's pin slots and in the south margin) and was not continued.
+Run t09 places the pin-to-pin gates at their pins and builds the trunk
+tree; run t10, soft blockages over the slice rows, lost 160 ps at
+placement and was dropped.

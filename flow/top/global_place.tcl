@@ -14,37 +14,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Global placement
 # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Slice rows
-# ----------------------------------------------------------------------------
-
-# The slices leave the top only their channels to reach the spine, so the
-# channels carry the slice pins' wires and no logic of their own. Soft
-# blockages over both rows, margins and channels included, keep the
-# placer's cells in the spine and the east strip and leave the channels
-# to port and repair buffers.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set rows  [dict create]
-foreach slice [find_macros bf_slice *] {
-  set box [$slice getBBox]
-  dict lappend rows [$box yMin] $box
-}
-if {[dict size $rows] != 2} {
-  error "global_place: expected two rows of slices, found [dict size $rows]"
-}
-lassign [lsort -integer [dict keys $rows]] south north
-set south_x2 [tcl::mathfunc::max {*}[lmap box [dict get $rows $south] {$box xMax}]]
-set south_y2 [tcl::mathfunc::max {*}[lmap box [dict get $rows $south] {$box yMax}]]
-set north_x2 [tcl::mathfunc::max {*}[lmap box [dict get $rows $north] {$box xMax}]]
-foreach {x1 y1 x2 y2} [list [$core xMin] [$core yMin] $south_x2 $south_y2 \
-    [$core xMin] $north $north_x2 [$core yMax]] {
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
-}
-puts [format "global_place: soft blockages over the slice rows to x %.2f and %.2f um" \
-  [microns $south_x2] [microns $north_x2]]
-
 global_placement \
   -timing_driven \
   -routability_driven \

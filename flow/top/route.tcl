@@ -238,6 +238,33 @@ dict for {key offsets} $phases {
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# PLL ring
+# ----------------------------------------------------------------------------
+
+# The floorplan leaves a slot in the ring's west side at each PLL pin. The
+# 36 pins stand every 0.77 um on M4 and M5, so the slots left the global
+# router no room to turn at the pins (overflow at capacity 0 there). The
+# west side is opened on the pin layers over the PLL's height; the other
+# layers and sides of the ring stay closed.
+set pll_box [[lindex [find_macros fracn_pll *] 0] getBBox]
+set opened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ni {M4 M5}} {
+    continue
+  }
+  if {[$box xMax] <= [$pll_box xMin] && [$box xMin] >= [$pll_box xMin] - [ord::microns_to_dbu $::env(RING_UM)] && \
+      [$box yMin] >= [$pll_box yMin] && [$box yMax] <= [$pll_box yMax]} {
+    odb::dbObstruction_destroy $obstruction
+    incr opened
+  }
+}
+if {$opened == 0} {
+  error "route: no ring obstruction found west of the PLL"
+}
+puts "route: $opened ring obstructions opened west of the PLL on M4 and M5"
+
+# ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
 
@@ -285,6 +312,7 @@ if {$master eq "NULL"} {
 }
 set input_pin  A
 set output_pin Y
+set crossing   [ord::microns_to_dbu 10]
 set repeaters 0
 set repeated_nets 0
 foreach net [$block getNets] {
@@ -317,9 +345,15 @@ foreach net [$block getNets] {
     foreach bottom $row_bottoms {
       foreach slice [dict get $rows $bottom] {
         lassign $slice x1 x2 y2
+        set span [expr {min(max($driver_x, $load_x), $x2) - max(min($driver_x, $load_x), $x1)}]
         if {$driver_y > $bottom && $driver_y < $y2 && $load_y > $bottom && $load_y < $y2 && \
-            min($driver_x, $load_x) < $x1 && max($driver_x, $load_x) > $x2} {
-          set channel [llength [lmap s [dict get $rows $bottom] {expr {[lindex $s 1] <= $load_x ? 1 : [continue]}}]]
+            $span > $crossing} {
+          set channel 0
+          foreach other [dict get $rows $bottom] {
+            if {([lindex $other 0] + [lindex $other 1]) / 2 < $load_x} {
+              incr channel
+            }
+          }
           dict lappend groups $channel $load
           break
         }
