@@ -35,10 +35,21 @@ CTS_CLUSTER_SIZE      :=
 CTS_CLUSTER_DIAMETER_UM :=
 INSERTION_BUDGET_PS   := 225
 
-# Repair margins. Hold keeps 15 ps because flat timing reads hold inside
-# a block 4 to 6 ps worse than the block alone.
-SETUP_MARGIN_PS       := 5
+# Every port but the clock meets one buffer at its pin, which drives the
+# 60 to 100 um between the edge and the port registers. The SLVT cell takes
+# about half the 48 to 86 ps of the RVT one at SS.
+PORT_BUFFER           := BUFx4f_ASAP7_75t_SL
+
+# Repair margins. Setup keeps 10 ps because sign-off read r07 18.6 ps
+# worse than the flow's final report. Hold keeps 15 ps because flat timing
+# reads hold inside a block 4 to 6 ps worse than the block alone. Slew and
+# capacitance aim 20% under the Liberty limits, because sign-off read r07
+# up to 20% over them on nets that repair had passed.
+SETUP_MARGIN_PS       := 10
 HOLD_MARGIN_PS        := 15
+SLEW_MARGIN_PCT       := 20
+HOLD_MEND_BUFFER      := BUFx2_ASAP7_75t_R
+HOLD_MEND_SETUP_PS    := 40
 
 # Routing on the specification's M1 to M6; the clock stays on M4 to M6
 SIGNAL_LAYERS         := M1-M6
@@ -60,9 +71,9 @@ VIEW_CORNERS          := SS TT FF
 
 export FF_LIBS TT_LIBS RCX_RULES
 export SCAN_CHAINS SCAN_COLUMN_UM SCAN_SYNC_FIRST_STAGE
-export CLOCK_PORT CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS INSERTION_BUDGET_PS
+export CLOCK_PORT CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS INSERTION_BUDGET_PS PORT_BUFFER
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM
-export SETUP_MARGIN_PS HOLD_MARGIN_PS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS
 export SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS ROUTE_STOP_SETUP_PS ROUTE_STOP_HOLD_PS DRT_END_ITER
 export FILL_CELLS
 
@@ -73,21 +84,24 @@ export FILL_CELLS
 SLICE_SCAN_SETTINGS  := SCAN_CHAINS SCAN_COLUMN_UM SCAN_SYNC_FIRST_STAGE SCAN_ENABLE_PORT
 CLOCK_TREE_SETTINGS  := CLOCK_PORT CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM
-SLICE_CTS_SETTINGS   := $(CLOCK_TREE_SETTINGS) \
+SLICE_CTS_SETTINGS   := $(CLOCK_TREE_SETTINGS) PORT_BUFFER \
   SETUP_MARGIN_PS HOLD_MARGIN_PS SS_LIBS FF_LIBS SRAM_LIBS
-SLICE_ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS ROUTE_STOP_SETUP_PS \
-  ROUTE_STOP_HOLD_PS DRT_END_ITER SETUP_MARGIN_PS HOLD_MARGIN_PS
+SLICE_GROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS ROUTE_STOP_SETUP_PS \
+  ROUTE_STOP_HOLD_PS SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS
+SLICE_ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER
 SLICE_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES
 SLICE_VIEWS_SETTINGS := VIEWS_FROM VIEW_CORNERS TT_LIBS RCX_RULES $(CLOCK_TREE_SETTINGS)
 
-BACKEND_LIBS := flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/clock_tree.tcl
+BACKEND_LIBS := flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/clock_tree.tcl \
+  flow/slice/ports.tcl
 
 # The functional SDC sources the port budgets from its own folder
 BACKEND_SDC  := $(SLICE_SDC) $(wildcard $(dir $(SLICE_SDC))bf_slice.budgets.sdc)
 
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/scan,flow/slice/scan_stitch.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_SCAN_SETTINGS),$(SLICE_STAMPS)/place))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/cts,flow/slice/cts.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_CTS_SETTINGS),$(SLICE_STAMPS)/scan))
-$(eval $(call stamp_rule,$(SLICE_STAMPS)/route,flow/slice/route.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_ROUTE_SETTINGS),$(SLICE_STAMPS)/cts))
+$(eval $(call stamp_rule,$(SLICE_STAMPS)/groute,flow/slice/global_route.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_GROUTE_SETTINGS),$(SLICE_STAMPS)/cts))
+$(eval $(call stamp_rule,$(SLICE_STAMPS)/route,flow/slice/route.tcl flow/lib/kit.tcl,$(SLICE_ROUTE_SETTINGS),$(SLICE_STAMPS)/groute))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/final,flow/slice/final.tcl $(BACKEND_LIBS) $(BACKEND_SDC) flow/scripts/layout_image.py,$(SLICE_FINAL_SETTINGS),$(SLICE_STAMPS)/route))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/views,flow/slice/views.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_VIEWS_SETTINGS),$(SLICE_STAMPS)/$(VIEWS_FROM)))
 
@@ -106,10 +120,19 @@ $(SLICE_OUT)/cts.odb: $(SLICE_STAMPS)/cts | $(SLICE_OUT)/scan.odb
 	  STAGE_OUT=$@ SDC=$(SLICE_SDC) REPORT=$(BACKEND_WORK)/reports/cts.rpt \
 	  $(SLICE_OPENROAD) flow/slice/cts.tcl)
 
-$(SLICE_OUT)/route.odb: $(SLICE_STAMPS)/route | $(SLICE_OUT)/cts.odb
-	$(call run_log,$(SLICE_LOGS)/9_route.log,STAGE_IN=$(SLICE_OUT)/cts.odb \
-	  STAGE_OUT=$@ SDC=$(SLICE_SDC) REPORT=$(BACKEND_WORK)/reports/route.rpt \
-	  ROUTE_WORK=$(BACKEND_WORK)/route $(SLICE_OPENROAD) flow/slice/route.tcl)
+$(SLICE_OUT)/groute.odb: $(SLICE_STAMPS)/groute | $(SLICE_OUT)/cts.odb
+	$(call run_log,$(SLICE_LOGS)/9_global_route.log,STAGE_IN=$(SLICE_OUT)/cts.odb \
+	  STAGE_OUT=$@ SDC=$(SLICE_SDC) REPORT=$(BACKEND_WORK)/reports/groute.rpt \
+	  ROUTE_WORK=$(BACKEND_WORK)/route $(SLICE_OPENROAD) flow/slice/global_route.tcl)
+
+# Detailed routing takes about 20 GB, so ROUTE_THREADS can give it fewer
+# threads than the other stages
+ROUTE_THREADS ?= $(THREADS)
+
+$(SLICE_OUT)/route.odb: $(SLICE_STAMPS)/route | $(SLICE_OUT)/groute.odb
+	$(call run_log,$(SLICE_LOGS)/9_route.log,STAGE_IN=$(SLICE_OUT)/groute.odb \
+	  STAGE_OUT=$@ REPORT=$(BACKEND_WORK)/reports/route.rpt ROUTE_WORK=$(BACKEND_WORK)/route \
+	  $(NICE) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/slice/route.tcl)
 
 # The GDS is streamed against a technology file whose LEF paths count from
 # the DEF's folder; from anywhere else KLayout drops the vias with a warning.
@@ -165,10 +188,11 @@ $(SLICE_VIEWS_OUT)/bf_slice.lef: $(SLICE_STAMPS)/views | $(SLICE_OUT)/$(VIEWS_FR
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-scan slice-cts slice-route slice-final slice-views slice-backend-faults
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-final slice-views slice-backend-faults
 
 slice-scan: $(SLICE_OUT)/scan.odb
 slice-cts: $(SLICE_OUT)/cts.odb
+slice-groute: $(SLICE_OUT)/groute.odb
 slice-route: $(SLICE_OUT)/route.odb
 slice-final: $(SLICE_OUT)/final.odb
 slice-views: $(SLICE_VIEWS_OUT)/bf_slice.lef

@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/checks.tcl
+source flow/slice/ports.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -13,6 +14,18 @@ read_flow_constraints $::env(SDC) $::env(SCAN_ENABLE_PORT)
 set_placement_rc
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The flow has freed scan_en from its case analysis, so buffer_ports takes
+# it too. The clock port is left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+detailed_placement
+if {[check_port_buffers $::env(CLOCK_PORT)] > 0} {
+  error "cts: ports without a buffer of their own"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -79,9 +92,12 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each macro clock pin joins the leaf net whose nearest register is
-# closest to it, normally the net of its own read data register.
+# Each macro clock pin is driven by a buffer of its own, a copy of the leaf
+# buffer whose nearest register is closest to it, on that buffer's input
+# net. Hung on the leaf net itself, the 25 fF pin and its wire slowed the
+# leaf's far flops to 75 ps of clock slew at TT.
 set leaves [leaf_nets $clock_net]
+set macro_index 0
 if {![llength $leaves]} {
   error "cts: no leaf of the tree below $::env(CLOCK_PORT) reaches a register"
 }
@@ -100,21 +116,39 @@ foreach iterm $macro_clocks {
       }
     }
   }
-  $iterm connect $best_net
-  puts [format "cts: %s/%s on %s, nearest register %.1f um" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best_net getName] \
-    [ord::dbu_to_microns $best_dist]]
+  set driver [$best_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    $iterm connect $best_net
+    puts [format "cts: %s/%s on %s, nearest register %.1f um" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best_net getName] \
+      [ord::dbu_to_microns $best_dist]]
+    continue
+  }
+
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $parent
+  set name clkbuf_macro_[incr macro_index]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+  puts [format "cts: %s/%s by %s from %s, beside %s, nearest register %.1f um" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$parent getName] \
+    [$leaf_buffer getName] [ord::dbu_to_microns $best_dist]]
 }
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 
-# Port delays now count from the mean clock arrival at the registers
+# Port delays now count from the mean clock arrival at the registers. The
+# parasitics come first, so that the reference register is chosen on
+# wired arrivals.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC) $::env(SCAN_ENABLE_PORT)
-
-estimate_parasitics -placement
 
 set report $::env(REPORT)
 file mkdir [file dirname $report]

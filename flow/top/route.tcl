@@ -406,11 +406,13 @@ foreach net [$block getNets] {
 }
 puts "route: non-default rules taken off $ndr_nets clock nets"
 
-# Congestion is allowed here only so that its size can be reported; any
-# overflow stops the stage below, before detailed routing.
+# Congestion is allowed here only so that its size can be reported;
+# overflow above ROUTE_MAX_OVERFLOW (0 in the flow) stops the stage before
+# detailed routing. A larger limit lets a trial go on to a layout whose
+# markers then show where the overflow was.
 proc route_globally {congestion} {
-  tee -variable messages [list global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $congestion -verbose]
+  tee -variable messages [list global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -allow_congestion -congestion_report_file $congestion -verbose]
   set overflow -1
   foreach line [split $messages "\n"] {
     if {[regexp {^Total\s+\d+\s+\d+\s+[-\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
@@ -428,10 +430,14 @@ estimate_parasitics -global_routing
 summary $report [timing_summary groute $corners]
 summary $report "groute   overflow $overflow"
 
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   write_stage $work/groute_overflow.odb
   error "route: $overflow overflow after global routing, stopped before detailed routing"
 }
+if {$overflow > 0} {
+  summary $report "groute   WARNING: detailed routing goes on with $overflow overflow (ROUTE_MAX_OVERFLOW $::env(ROUTE_MAX_OVERFLOW))"
+}
+set congestion_flag [expr {$overflow > 0 ? "-allow_congestion" : ""}]
 
 # ----------------------------------------------------------------------------
 # Repair on global route parasitics
@@ -440,17 +446,34 @@ if {$overflow > 0} {
 # GRT_REPAIR=0 leaves the repair out, for a run that only proves the
 # layout steps
 if {$::env(GRT_REPAIR)} {
+  # The tree stage keeps its clock gates from repair, and repair_design
+  # then stops (RSZ-3006) on a long scan enable net that ends on one. The
+  # gates are released here, and cloning stays off so that no gate is
+  # copied without a tree.
+  set released {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [regexp {^ICG} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+  puts "route: [llength $released] clock gates released for repair"
+
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $work/congestion_design.rpt
+  global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning -verbose
   repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $work/congestion_timing.rpt
+  global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_timing.rpt
+
+  foreach inst $released {
+    $inst setDoNotTouch 1
+  }
 }
 
 check_placement -verbose
