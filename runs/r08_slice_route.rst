@@ -6,10 +6,9 @@ The back end of the slice was run again from the scan database of run
 r07 (``build/work/slice_r08``, six threads) with the fixes for the
 sign-off misses of r07 built into the stage scripts. Global routing and
 its repair now form a stage of their own (``make slice-groute``), so that
-timing can be judged before detailed routing starts. The run stopped
-there, because detailed routing was not released on the shared machine
-within the time given to the run. The tree stage took 171 s and the global
-route stage 926 s.
+timing can be judged before detailed routing starts. The tree stage took
+171 s and the global route stage 926 s; detailed routing waited for
+memory on the shared machine and followed later (see below).
 
 Causes and fixes
 ================
@@ -93,12 +92,44 @@ pins over 320 ps at SS       129               0
 ports without a buffer       6                 0
 ===========================  ================  ===================
 
-Not run
-=======
+Detailed routing and sign-off
+=============================
 
-Detailed routing, the final stage, the views and the whole sign-off run
-were not run, so none of the figures above is sign-off's and the misses
-of r07 stay open. The setup slack of 1.6 ps at global route is inside
-the repair margin of 10 ps, and r07 lost 9.4 ps from global route to the
-extracted layout, so the grid_data paths may still miss at sign-off.
-The next run starts detailed routing from ``groute.odb`` of this one.
+Detailed routing then ran from ``groute.odb`` at four threads (1 h 17
+min, 19.6 GB at most) and ended with 0 markers. The final stage,
+GDS and the three views followed, and the routed database was made the
+slice's build (``build/bf_slice``). The flow's extracted timing::
+
+    final    SS  setup  wns      5.5 ps  tns        0.0 ps
+    final    SS  hold   wns      2.7 ps  tns        0.0 ps
+    final    FF  hold   wns     -3.3 ps  tns      -18.1 ps
+    final    insertion at 7722 flops  min 210.8  mean 249.5  max 287.4 ps
+
+``signoff run`` on a copy of ``signoff/bf_slice.toml`` that names this
+run's files, with the logic, layout, deck and timing
+checks (size, equiv, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions), four at a time, in
+both modes:
+
+=============================  ================  ================
+Check                          r07               r08
+=============================  ================  ================
+setup at SS                    -44.8 ps          +5.1 ps
+hold at FF                     -7.2 ps           -3.6 ps (11 ends)
+hold at SS                     -6.7 ps           +2.4 ps
+pins over 320 ps slew at SS    129               8
+ports without a buffer         6                 0
+clock pins over 60 ps at TT    3                 0
+=============================  ================  ================
+
+The remaining hold misses are grid_data inputs at FF (21 ps in all), and
+the worst slew is 348.9 ps at ``_54310_/A1``. The function checks (bench,
+coverage, mutants, gate simulation, rtl) were not rerun on this layout;
+they read the RTL, the synthesised netlist of r07 (unchanged) or, for
+gate simulation and rtl, the final netlist, which this run changed by
+its buffers and repair. The top's trial routes still read the views of
+r07, whose pins and outline are the same. DRC by the kit's deck, LVS, IR
+(0.69%) and power (76.5 mW at TT) pass. The verdict lines are in
+``r08_slice_signoff.txt``; its one FAIL is the pending row of the clocks
+check, which no longer had a miss under it and was then removed.

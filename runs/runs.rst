@@ -28,6 +28,8 @@ t08     top      clock tree trial  -95       --          +15          --        
 t09     top      placement         -37.8     -0.070      --           --        --       --
 t09     top      clock tree        -136.6    -3.71       +14.8        --        --       8,494
 t10     top      clock tree        -299.8    -9.36       +14.5        --        --       8,676
+t11     top      global route      -8930     -5,855      -3494        0         --       --
+r08     slice    GDS and views     +5.5      0.0         -3.3         0         0        7,620
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -44,3 +46,7 @@ the PLL ring's pin slots and in the south margin) and was not continued.
 Run t09 places the pin-to-pin gates at their pins and builds the trunk
 tree; run t10, soft blockages over the slice rows, lost 160 ps at
 placement and was dropped.
+Run t11 is the first global route of the top with zero overflow, on the
+trunk tree of run t09; its timing on those routes is far off, and the
+stage stopped in repair. Run r08 reruns the slice's back end with the
+fixes for the sign-off misses of r07; the top still reads r07's views.

@@ -392,14 +392,16 @@ if {[check_supply_pins] + [check_supply_grid] > 0} {
 pin_access
 
 # Clock nets go to the global router without the tree builder's
-# non-default rules; the trunk's own rule stays. With them, every set of
+# non-default rules; the trunk's own rule stays, except in a trial that
+# may end with overflow, where the router would repeat its iterations once
+# for each net that keeps a rule. With them, every set of
 # congestion iterations that ended with overflow dropped the rule of one
 # net (GRT-0273) and began again, and a trial route of the top was still in
 # global routing after 75 minutes.
 set ndr_nets 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {$rule ne "NULL" && ([$rule getName] ne "clock_trunk" || $::env(ROUTE_MAX_OVERFLOW) > 0)} {
     $net setNonDefaultRule NULL
     incr ndr_nets
   }
