@@ -110,9 +110,11 @@ The cases are listed in the following table.
        slices at SS (``make check-clock-insertion``). Written and seen to
        fail on a planted fault; not run on the design, whose top is not
        routed. The top's tree stage reports the insertion to each slice
-       pin: 445 to 569 ps with the tree builder's own tree, against 370 ps
-       (records t06 and t07). The routed slice alone (run r07) measured
-       251 ps mean and 280 ps maximum against its 225 ps share. Open.
+       pin: 445 to 569 ps with the tree builder's own tree (records t06
+       and t07), and 412 to 413 ps with the placed trunk that is now the
+       flow's tree (run t09), against 370 ps. The routed slice alone
+       measured 250 ps mean and 287 ps maximum (run r08) against its
+       225 ps share. Open.
    * - R7
      - The energy register file is 33.6 um tall, but the logic band
        between the SRAM tiers was 33 um, so the macro overlapped a tier.

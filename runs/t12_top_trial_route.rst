@@ -25,6 +25,8 @@ Global route after ten iterations::
     groute   FF  hold   wns   -275.4 ps  tns   -91668.3 ps
     groute   overflow 10141
 
-Detailed routing's first pass ended its 90% mark with 29,976
-violations. The run was still in detailed routing when this record was
-written, so it has no marker count, final database or GDS.
+Detailed routing's first pass took 34 minutes (18.0 GB at most) and
+ended with 40,663 violations; the second pass was down to 26,105 at its
+40% mark. The run was still in detailed routing when this record was
+written, so it has no final marker count, final database or GDS. At
+about half an hour a pass, its twenty passes would take some ten hours.
