@@ -27,7 +27,7 @@ last change to `rtl/`. Later RTL changes need a reason from a report, a
 review or a failing test. Every figure below comes from the run named
 beside it (records in `runs/`). The testbench figures come from commit
 539e234 (`signoff run signoff/bf_top.toml --only lock,design,bench`);
-the CI run of commit 4770f9d passed all eight steps.
+the CI run of commit d8664a4 passed all eight steps.
 
 Closed:
 - all eleven testbench runs pass on the RTL and on the synthesised
