@@ -51,6 +51,16 @@ SLEW_MARGIN_PCT       := 20
 HOLD_MEND_BUFFER      := BUFx2_ASAP7_75t_R
 HOLD_MEND_SETUP_PS    := 40
 
+# The ECO on the routed slice (make slice-eco) mends hold on extracted
+# parasitics up to 3 ps to spare with an SLVT buffer (about 8 ps at FF,
+# 15 ps at SS) where setup at SS keeps 25 ps, and sizes up the drivers of
+# slew misses. The final stage reads its database only with
+# SLICE_FINAL_FROM=eco: its detailed route was not yet run to the end.
+ECO_HOLD_MARGIN_PS    := 3
+ECO_HOLD_BUFFER       := BUFx2_ASAP7_75t_SL
+ECO_MEND_SETUP_PS     := 25
+SLICE_FINAL_FROM      ?= route
+
 # Routing on the specification's M1 to M6; the clock stays on M4 to M6
 SIGNAL_LAYERS         := M1-M6
 CLOCK_LAYERS          := M4-M6
@@ -73,7 +83,8 @@ export FF_LIBS TT_LIBS RCX_RULES
 export SCAN_CHAINS SCAN_COLUMN_UM SCAN_SYNC_FIRST_STAGE
 export CLOCK_PORT CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS INSERTION_BUDGET_PS PORT_BUFFER
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM
-export SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS ECO_HOLD_MARGIN_PS \
+  ECO_HOLD_BUFFER ECO_MEND_SETUP_PS
 export SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS ROUTE_STOP_SETUP_PS ROUTE_STOP_HOLD_PS DRT_END_ITER
 export FILL_CELLS
 
@@ -89,6 +100,8 @@ SLICE_CTS_SETTINGS   := $(CLOCK_TREE_SETTINGS) PORT_BUFFER \
 SLICE_GROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENTS ROUTE_STOP_SETUP_PS \
   ROUTE_STOP_HOLD_PS SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT HOLD_MEND_BUFFER HOLD_MEND_SETUP_PS
 SLICE_ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER
+SLICE_ECO_SETTINGS   := SIGNAL_LAYERS CLOCK_LAYERS DRT_END_ITER SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS \
+  ECO_HOLD_BUFFER ECO_MEND_SETUP_PS RCX_RULES SS_LIBS FF_LIBS SRAM_LIBS
 SLICE_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES
 SLICE_VIEWS_SETTINGS := VIEWS_FROM VIEW_CORNERS TT_LIBS RCX_RULES $(CLOCK_TREE_SETTINGS)
 
@@ -102,7 +115,8 @@ $(eval $(call stamp_rule,$(SLICE_STAMPS)/scan,flow/slice/scan_stitch.tcl $(BACKE
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/cts,flow/slice/cts.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_CTS_SETTINGS),$(SLICE_STAMPS)/scan))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/groute,flow/slice/global_route.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_GROUTE_SETTINGS),$(SLICE_STAMPS)/cts))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/route,flow/slice/route.tcl flow/lib/kit.tcl,$(SLICE_ROUTE_SETTINGS),$(SLICE_STAMPS)/groute))
-$(eval $(call stamp_rule,$(SLICE_STAMPS)/final,flow/slice/final.tcl $(BACKEND_LIBS) $(BACKEND_SDC) flow/scripts/layout_image.py,$(SLICE_FINAL_SETTINGS),$(SLICE_STAMPS)/route))
+$(eval $(call stamp_rule,$(SLICE_STAMPS)/eco,flow/slice/eco.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_ECO_SETTINGS),$(SLICE_STAMPS)/route))
+$(eval $(call stamp_rule,$(SLICE_STAMPS)/final,flow/slice/final.tcl $(BACKEND_LIBS) $(BACKEND_SDC) flow/scripts/layout_image.py,$(SLICE_FINAL_SETTINGS),$(SLICE_STAMPS)/$(SLICE_FINAL_FROM)))
 $(eval $(call stamp_rule,$(SLICE_STAMPS)/views,flow/slice/views.tcl $(BACKEND_LIBS) $(BACKEND_SDC),$(SLICE_VIEWS_SETTINGS),$(SLICE_STAMPS)/$(VIEWS_FROM)))
 
 # ----------------------------------------------------------------------------
@@ -134,12 +148,20 @@ $(SLICE_OUT)/route.odb: $(SLICE_STAMPS)/route | $(SLICE_OUT)/groute.odb
 	  STAGE_OUT=$@ REPORT=$(BACKEND_WORK)/reports/route.rpt ROUTE_WORK=$(BACKEND_WORK)/route \
 	  $(NICE) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/slice/route.tcl)
 
+# Slew and hold repair on the routed database, timed on its own extraction
+$(SLICE_OUT)/eco.odb: $(SLICE_STAMPS)/eco | $(SLICE_OUT)/route.odb
+	$(call run_log,$(SLICE_LOGS)/10_eco.log,STAGE_IN=$(SLICE_OUT)/route.odb \
+	  STAGE_OUT=$@ SDC=$(SLICE_SDC) REPORT=$(BACKEND_WORK)/reports/eco.rpt \
+	  ROUTE_WORK=$(BACKEND_WORK)/route \
+	  $(NICE) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/slice/eco.tcl)
+	@grep -E "^eco" $(BACKEND_WORK)/reports/eco.rpt
+
 # The GDS is streamed against a technology file whose LEF paths count from
 # the DEF's folder; from anywhere else KLayout drops the vias with a warning.
 SLICE_LYT := $(BACKEND_WORK)/klayout/bf_slice.lyt
 
-$(SLICE_OUT)/final.odb: $(SLICE_STAMPS)/final | $(SLICE_OUT)/route.odb
-	$(call run_log,$(SLICE_LOGS)/10_final.log,STAGE_IN=$(SLICE_OUT)/route.odb \
+$(SLICE_OUT)/final.odb: $(SLICE_STAMPS)/final | $(SLICE_OUT)/$(SLICE_FINAL_FROM).odb
+	$(call run_log,$(SLICE_LOGS)/10_final.log,STAGE_IN=$(SLICE_OUT)/$(SLICE_FINAL_FROM).odb \
 	  STAGE_OUT=$(SLICE_OUT)/final.odb.new DEF_OUT=$(SLICE_OUT)/final.def \
 	  VERILOG_OUT=$(SLICE_OUT)/final.v SDC=$(SLICE_SDC) \
 	  REPORT=$(BACKEND_WORK)/reports/final.rpt ROUTE_WORK=$(BACKEND_WORK)/route \
@@ -188,12 +210,13 @@ $(SLICE_VIEWS_OUT)/bf_slice.lef: $(SLICE_STAMPS)/views | $(SLICE_OUT)/$(VIEWS_FR
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-scan slice-cts slice-groute slice-route slice-final slice-views slice-backend-faults
+.PHONY: slice-scan slice-cts slice-groute slice-route slice-eco slice-final slice-views slice-backend-faults
 
 slice-scan: $(SLICE_OUT)/scan.odb
 slice-cts: $(SLICE_OUT)/cts.odb
 slice-groute: $(SLICE_OUT)/groute.odb
 slice-route: $(SLICE_OUT)/route.odb
+slice-eco: $(SLICE_OUT)/eco.odb
 slice-final: $(SLICE_OUT)/final.odb
 slice-views: $(SLICE_VIEWS_OUT)/bf_slice.lef
 

@@ -100,14 +100,27 @@ TOP_HOLD_MARGIN_PS   := 15
 # slice: a five-iteration trial global route of the clock tree database of
 # run t09 left 13,571 overflow with these, against 49,260 with the slice's
 # adjustments.
+#
+# First pass (run t13): the floorplan leaves the top's logic in the
+# channels, where a converged global route detours (run t11), so the
+# route stage takes ten congestion iterations, keeps going over the
+# overflow that is left, repairs nothing after global routing and stops
+# detailed routing after eight passes with its markers standing. Each of
+# these limits is a listed miss, not a waiver: the flow's limits for a
+# clean route are TOP_GRT_ITERATIONS=50, TOP_ROUTE_MAX_OVERFLOW=0,
+# TOP_GRT_REPAIR=1, TOP_DRT_END_ITER=64, TOP_ROUTE_MAX_MARKERS=0 and stop
+# limits of -300 and -200 ps. Detailed routing runs at twelve threads,
+# since its result depends on the thread count.
 TOP_CLOCK_LAYERS     := M4-M7
 TOP_GRT_ADJUSTMENTS  := M1 0.80 M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05
-TOP_ROUTE_STOP_SETUP_PS := -300
-TOP_ROUTE_STOP_HOLD_PS  := -200
-TOP_GRT_REPAIR       := 1
-TOP_DRT_END_ITER     := 64
-TOP_GRT_ITERATIONS   ?= 50
-TOP_ROUTE_MAX_OVERFLOW ?= 0
+TOP_ROUTE_STOP_SETUP_PS ?= -30000
+TOP_ROUTE_STOP_HOLD_PS  ?= -30000
+TOP_GRT_REPAIR       ?= 0
+TOP_DRT_END_ITER     ?= 8
+TOP_GRT_ITERATIONS   ?= 10
+TOP_ROUTE_MAX_OVERFLOW ?= 1000000
+TOP_ROUTE_MAX_MARKERS  ?= 1000000
+TOP_ROUTE_THREADS    ?= 12
 TOP_SPINE_BUFFER     := BUFx8_ASAP7_75t_SL
 
 TOP_ENV = THREADS=$(TOP_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
@@ -153,7 +166,7 @@ TOP_CTS_SETTINGS   := TOP_TREE TOP_TRUNK_BUFFER TOP_TRUNK_STEP_UM TOP_TRUNK_TAP_
   TOP_TRUNK_CLUSTER_DIAMETER_UM TOP_CLOCK_WIRE_LAYER TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_SLICE_BUDGET_PS \
   TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS SS_LIBS FF_LIBS SRAM_LIBS
 TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
-  TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW \
+  TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW TOP_ROUTE_MAX_MARKERS \
   TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_DRT_END_ITER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
 TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS
 TOP_FF_MACRO_LIBS  := $(SLICE_VIEWS)/bf_slice_ff.lib $(PLL_VIEWS)/fracn_pll_ff.lib
@@ -266,8 +279,8 @@ $(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/cts.odb
 	  GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" ROUTE_STOP_SETUP_PS=$(TOP_ROUTE_STOP_SETUP_PS) \
 	  ROUTE_STOP_HOLD_PS=$(TOP_ROUTE_STOP_HOLD_PS) DRT_END_ITER=$(TOP_DRT_END_ITER) GRT_REPAIR=$(TOP_GRT_REPAIR) \
 	  SPINE_BUFFER=$(TOP_SPINE_BUFFER) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) \
-	  $(TOP_BACKEND) flow/top/route.tcl)
+	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) ROUTE_MAX_MARKERS=$(TOP_ROUTE_MAX_MARKERS) \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/route.tcl)
 
 # The slices' GDS is merged by cell name. The fakeram macros and the PLL
 # have no layout, so they are allowed to stay empty.

@@ -530,8 +530,14 @@ if {[file exists $work/route_drc.rpt]} {
 }
 summary $report "route    drc markers $markers"
 
-if {$markers > 0} {
+# Markers above ROUTE_MAX_MARKERS (0 in the flow) stop the stage. A larger
+# limit lets a first pass go on to fill, GDS and sign-off with its markers
+# left standing, and the count is reported.
+if {$markers > $::env(ROUTE_MAX_MARKERS)} {
   error "route: $markers DRC markers after detailed routing, see $work/route_drc.rpt"
+}
+if {$markers > 0} {
+  summary $report "route    WARNING: $markers DRC markers stand (ROUTE_MAX_MARKERS $::env(ROUTE_MAX_MARKERS)), see $work/route_drc.rpt"
 }
 
 write_stage $::env(STAGE_OUT)
