@@ -296,6 +296,23 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+# The layer and weight streams carry 12-bit I and Q fields in 16-bit
+# containers (interface, sections 2.2 and 2.3); the upper four bits of each
+# field are padding that the block does not read.
+[[allow]]
+what   = "unread_input"
+names  = ["lyr_tdata[12]", "lyr_tdata[13]", "lyr_tdata[14]", "lyr_tdata[15]",
+          "lyr_tdata[28]", "lyr_tdata[29]", "lyr_tdata[30]", "lyr_tdata[31]",
+          "lyr_tdata[44]", "lyr_tdata[45]", "lyr_tdata[46]", "lyr_tdata[47]",
+          "lyr_tdata[60]", "lyr_tdata[61]", "lyr_tdata[62]", "lyr_tdata[63]",
+          "wgt_tdata[12]", "wgt_tdata[13]", "wgt_tdata[14]", "wgt_tdata[15]",
+          "wgt_tdata[28]", "wgt_tdata[29]", "wgt_tdata[30]", "wgt_tdata[31]"]
+reason = "padding bits above each 12-bit I and Q field, which the interface (sections 2.2 and 2.3) gives no meaning and the block does not read"
+
+# ============================================================================
 # Macros
 # ============================================================================
 

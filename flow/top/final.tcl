@@ -63,7 +63,8 @@ foreach corner $corners {
 }
 
 # Every driver with a load must carry extracted parasitics. Outputs that
-# drive nothing (an unused QN) are listed too and are left out of the count.
+# drive nothing (an unused QN) and input ports that the block does not read
+# are listed too and are left out of the count.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set listed      -1
@@ -77,11 +78,23 @@ foreach line [split $annotation "\n"] {
     set partial $count
     set section partial
   } elseif {$section eq "full" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    # A driver is an instance pin or an input port; a name that neither
+    # finds counts as a loaded driver
     set loads 0
-    if {[catch {set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]}]} {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      set net [$port getNet]
+    } elseif {[catch {set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]}]} {
+      set net NULL
       set loads 1
-    } elseif {$net ne "NULL"} {
-      incr loads [llength [$net getBTerms]]
+    }
+    if {$net ne "NULL"} {
+      # An output port is a load; an input port drives the net
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+          incr loads
+        }
+      }
       foreach iterm [$net getITerms] {
         incr loads [$iterm isInputSignal]
       }
