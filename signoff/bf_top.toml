@@ -355,21 +355,23 @@ reason = "the PLL's lock output, launched on the reference clock by its lock det
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*copy_req", "*copy_ack"]
-reason = "request and acknowledge of the configuration copy between the core and register domains"
+gated_by = ["u_reg_core_release.stages_n[3]"]
+reason = "request and acknowledge of the configuration copy between the core and register domains; the core domain's synchronous reset clears the second stage"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*config_shadow"]
+from   = ["*config_shadow.q"]
 reason = "the register domain holds the configuration shadow steady from request to acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*mirror_req", "*mirror_ack"]
-reason = "request and acknowledge of the status mirror between the register and core domains"
+gated_by = ["u_reg_core_release.stages_n[3]"]
+reason = "request and acknowledge of the status mirror between the register and core domains; the core domain's synchronous reset clears the second stage"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*status_shadow"]
+from   = ["*status_shadow.q"]
 reason = "the core holds the status shadow steady from request to acknowledge"
 
 [[crossing]]
@@ -379,13 +381,29 @@ reason = "request and acknowledge of the PLL divider and enable copy between the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*pll_settings"]
+from   = ["*pll_settings.q"]
 reason = "the register domain holds the PLL divider and enable steady from request to acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*core_running", "*cfg_alive"]
-reason = "levels that tell each domain whether the other is out of reset, read only after two flops"
+gated_by = ["u_reg_core_release.stages_n[3]"]
+reason = "levels that tell each domain whether the other is out of reset, read only after two flops; the core domain's synchronous reset clears the second stage"
+
+# Scan chains cross domains only in the netlist: in func mode scan_en is
+# low, so no flop takes its scan input, and the chain ends on scan_out
+# carry no functional value
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+reason = "top scan inputs that feed the first flop of a slice's chain; in func mode scan_en is low and the slice's flops take their data inputs"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_pll_ctl.u_ref_reset_sync.q", "u_reg_port.u_mirror.q[98]"]
+to     = ["scan_out"]
+reason = "last flops of top scan chains, which drive their scan_out ports; those ports carry no functional value in func mode"
 
 # ============================================================================
 # Scan
