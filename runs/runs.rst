@@ -30,6 +30,8 @@ t09     top      clock tree        -136.6    -3.71       +14.8        --        
 t10     top      clock tree        -299.8    -9.36       +14.5        --        --       8,676
 t11     top      global route      -8930     -5,855      -3494        0         --       --
 r08     slice    GDS and views     +5.5      0.0         -3.3         0         0        7,620
+r09     slice    ECO, stopped      +5.5      0.0         -3.3         --        --       --
+t13     top      GDS, markers      -497.1    -69.9       -292.8       10,178    1,392    8,599
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -50,3 +52,17 @@ Run t11 is the first global route of the top with zero overflow, on the
 trunk tree of run t09; its timing on those routes is far off, and the
 stage stopped in repair. Run r08 reruns the slice's back end with the
 fixes for the sign-off misses of r07; the top still reads r07's views.
+Run r09 is the slice's ECO stage on the routed database of r08; its
+figures are those read before the ECO, whose detailed route was stopped
+for memory. Run t13 is the first routed top: a ten-iteration global
+route with its overflow left, no repair after it and nine passes of
+detailed routing, with the markers left standing; its figures are from
+the final stage's extraction, and its whole sign-off run is recorded in
+``runs/t13_top_signoff.txt``, and the project's own checks on it in
+``runs/t13_own_checks.txt``. The slice's whole sign-off run of r08 is
+in ``runs/r08_slice_signoff.txt``.
+
+``runs/signoff.csv`` holds the main figures of each level's last whole
+sign-off run, written from its report by ``scripts/record_signoff.py``
+(the rows that ``signoff run --record`` writes).
+

@@ -23,7 +23,8 @@ from pathlib import Path
 FIGURES = ["bench_symbol_latency_cycles", "bench_subcarrier_cycles", "bench_lanes",
            "bench_power_pass_cycles", "synth_cells", "die_area_um2", "core_area_um2",
            "cell_area_um2", "wire_length_um", "power_mw", "period_ns", "setup_slack_ns",
-           "hold_slack_ns", "timed_endpoints", "exceptions", "excepted_endpoints"]
+           "hold_slack_ns", "timed_endpoints", "exceptions", "excepted_endpoints",
+           "max_delays_ns", "subcarrier_cycles_over_bound", "symbol_latency_over_bound"]
 RECORD = Path("runs/signoff.csv")
 
 
