@@ -32,8 +32,7 @@ run named beside it (records in `runs/`). The layout and sign-off figures
 come from runs r08 (slice) and t13 (top) with the flow of commit 1a52965,
 and the testbench figures from the top's whole sign-off run t13. CI
 (`.ci/run` in a clean clone with an empty HOME) passed all eight steps on
-commit 1a52965, and the commits after it change documents, records, the
-pending list, `runs/signoff.csv` and its script only.
+commit 249b03b; the commit after it changes this paragraph only.
 
 Closed:
 - all testbench runs pass on the RTL and on the synthesised and final
