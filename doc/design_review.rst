@@ -92,7 +92,7 @@ The cases are listed in the following table.
      - high
      - East strip of 90 um with a 30 um column west of the ring for the
        clock mux, ``pll_ctl``, the lock synchronisers and the pin escape.
-       Die 746 x 469 um (specification, section 6.4).
+       Die 828.2 x 515.7 um (specification, sections 6.3 and 6.4).
      - Top floorplan with placement and routing blockages over the ring,
        checked by the flow's global placement stage (runs t02f to t06),
        with the PLL on the track grid (run t06). The top's first routed

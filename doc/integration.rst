@@ -6,7 +6,7 @@ Bananaquit-BF integration notes
 =======
 
 ``bf_top`` is the downlink beamformer of one 60 MHz carrier, and the radio
-unit carries three of them. It is a hardened block of 746 x 469 um in ASAP7
+unit carries three of them. It is a hardened block of 828.2 x 515.7 um in ASAP7
 with eight ``bf_slice`` partitions, 72 SRAMs and a fractional-N PLL at its
 southeast corner. The block makes its own 1.0625 GHz core clock from
 ``ref_clk``. Its ports, registers and arithmetic are specified in the

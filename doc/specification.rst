@@ -371,48 +371,61 @@ straps.
 6.3 Top outline
 ---------------
 
-The die is 746 x 469 um (1.59:1). The slices stand in two rows of four in
-R0, with 12 um channels between them, a 12 um west margin and a 45 um spine
-between the rows. ``u_slice0`` to ``u_slice3`` stand in the south row from
-west to east, and ``u_slice4`` to ``u_slice7`` in the north row. The
-east-west build-up is given in the following table.
+The die is 828.2 x 515.7 um (1.61:1). The slices stand in two rows of four
+in R0, with 11.8 um channels between them, a 12 um west margin and an
+85.9 um spine between the rows. ``u_slice0`` to ``u_slice3`` stand in the
+south row from west to east, and ``u_slice4`` to ``u_slice7`` in the north
+row. The plan's 152 x 206 um slice with a 45 um spine gave 746 x 469 um.
+The routed slice is 172.7 x 207.9 um, which with that spine gives
+828.2 x 476.8 um (1.74:1), so the spine was made taller. The extra height
+also gives the top's logic room in the spine, which keeps it out of the
+channels. The east-west build-up is given in the following table.
 
-====================  ==========  ==========
+====================  ==========  ==============
 Region                Width (um)  x (um)
-====================  ==========  ==========
-West margin           12          0 to 12
-Slice column 0        152         12 to 164
-Channel               12          164 to 176
-Slice column 1        152         176 to 328
-Channel               12          328 to 340
-Slice column 2        152         340 to 492
-Channel               12          492 to 504
-Slice column 3        152         504 to 656
-East strip            90          656 to 746
-====================  ==========  ==========
+====================  ==========  ==============
+West margin           12.1        0 to 12.1
+Slice column 0        172.7       12.1 to 184.8
+Channel               11.8        184.8 to 196.6
+Slice column 1        172.7       196.6 to 369.3
+Channel               11.8        369.3 to 381.0
+Slice column 2        172.7       381.0 to 553.7
+Channel               11.8        553.7 to 565.5
+Slice column 3        172.7       565.5 to 738.2
+East strip            90.0        738.2 to 828.2
+====================  ==========  ==============
 
 The north-south build-up is given in the following table. The south margin
 carries the south pins east and west, because the top has no east-west
 routing layer over the slices.
 
-====================  ===========  ==========
+====================  ===========  ==============
 Region                Height (um)  y (um)
-====================  ===========  ==========
-South margin          12           0 to 12
-South slice row       206          12 to 218
-Spine                 45           218 to 263
-North slice row       206          263 to 469
-====================  ===========  ==========
+====================  ===========  ==============
+South margin          13.0         0 to 13.0
+South slice row       207.9        13.0 to 220.9
+Spine                 85.9         220.9 to 306.7
+North slice row       207.9        306.7 to 514.6
+North margin          1.1          514.6 to 515.7
+====================  ===========  ==============
 
 The top routes signals on M1 to M7, and M8 and M9 carry power. Over a slice
 the top has only M7, which runs north to south, so the spine is the only
 east-west path. The grid and weight buses, the energy streams and all eight
-lanes run in it. A 45 um spine offers 937 tracks on M4 and 703 on M6.
+lanes run in it. The spine offers 1,788 tracks on M4 and 1,341 on M6.
 Counting one grid bus (140 bits) and one weight bus (27 bits) along the
 spine, the eight lanes (51 bits each), four energy streams (65 bits each)
 and the credit, done and start lines, about 870 signals would cross the
-spine even if all of them crossed at one place. That is about half of the
-M4 and M6 tracks (estimate).
+spine even if all of them crossed at one place. That is about a quarter of
+the M4 and M6 tracks (estimate).
+
+During global placement, hard blockages cover the west margin and each
+channel except a band 4 um beyond the slice pins (82.8 to 125.0 um above
+the slice's base), and the south margin under each slice of the south row.
+The placer otherwise pulls the top's logic toward the slice pins, and the
+nets of cells in a channel or under a slice reach the spine only through
+the channels. The blockages are removed before legalisation, so that
+repair buffers and the clock trunk's taps can use the channels.
 
 The units of the top are placed along the data flow. The scatter and
 ``wgt_dist`` sit at the west end of the spine next to the ``lyr_*`` and
@@ -446,13 +459,13 @@ table.
 ======================  ===========  ==========  ============================
 Region                  x (um)       y (um)      Contents
 ======================  ===========  ==========  ============================
-PLL                     696 to 736   10 to 40    ``u_pll``
-Ring                    686 to 746   0 to 50     no cells, signal routes or
+PLL                     778 to 818   11 to 41    ``u_pll``
+Ring                    768 to 828   1 to 51     no cells, signal routes or
                                                  digital straps
-Column west of the      656 to 686   0 to 50     ``clock_mux``, ``pll_ctl``,
+Column west of the      738 to 768   0 to 51     ``clock_mux``, ``pll_ctl``,
 ring                                             lock synchronisers, PLL pin
                                                  escape
-Strip above the ring    656 to 746   50 to 469   lane output registers, east
+Strip above the ring    738 to 828   51 to 516   lane output registers, east
                                                  pins
 ======================  ===========  ==========  ============================
 
@@ -480,10 +493,10 @@ slice clock pin is given in the following table.
 =========================================  =====  ===========
 Segment                                    Layer  Length (um)
 =========================================  =====  ===========
-Root north to the spine                    M7     215
-Along the spine to the west margin tap     M6     650
-Tap to the clock pin of a north-row slice  M7     125
-Root to the farthest slice clock pin                990
+Root north to the spine                    M7     240
+Along the spine to the west margin tap     M6     750
+Tap to the clock pin of a north-row slice  M7     130
+Root to the farthest slice clock pin                1,120
 =========================================  =====  ===========
 
 In ``shift`` mode ``scan_clk`` enters through the same ``clock_mux`` and

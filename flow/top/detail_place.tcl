@@ -17,6 +17,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# The blockages of the channels and margins steer global placement only.
+# Buffers that repair puts on long nets may fall inside them, where
+# legalisation cannot reach a row, and the clock trunk's taps stand in the
+# channels.
+set block [ord::get_db_block]
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[odb::dbIntProperty_find $blockage placement_only] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "detail_place: $removed placement blockages removed"
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

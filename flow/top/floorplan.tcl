@@ -68,8 +68,10 @@ set core_margin   [expr {4 * $row_height}]
 # inside the east and south edges, so the ring's outer side is that inset.
 # Width is the west margin, four slices and three channels, then the strip,
 # and height the south margin, two slice rows and the spine. The planned
-# 152 x 206 um slice gives 746 x 469 um (1.59:1), and the first placed
-# slice, 167.4 x 207.9 um, gives 807.6 x 474.1 um (1.70:1). The core stands
+# 152 x 206 um slice with a 45 um spine gives 746 x 469 um (1.59:1). The
+# routed slice is 172.7 x 207.9 um, which gave 828.2 x 476.8 um (1.74:1),
+# so the spine is 85 um: 828.2 x 515.7 um (1.61:1), and room for the top's
+# logic outside the channels. The core stands
 # four rows inside the die, so that the outer rails keep their vias.
 
 # Macro origins stand on a grid common to the sites and rows and to the
@@ -111,6 +113,55 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
+
+# ----------------------------------------------------------------------------
+# Placement blockages
+# ----------------------------------------------------------------------------
+
+# The placer pulls the spine's logic toward the slice pins at mid-height,
+# and in the first routed top about 5,000 cells stood in each middle channel
+# of the south row, where their nets could leave only over the slices on M7.
+# Hard blockages keep the west margin and the channels free for the pins'
+# wires, except a band at the pins for port and repair buffers, and the
+# south margin under the slices, where the placer had put 1,200 cells of
+# the register port whose nets reach the spine only through the channels.
+# They steer global placement alone.
+set pin_y1 $slice_height
+set pin_y2 0
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin_y1 [expr {min($pin_y1, [microns [$box yMin]])}]
+  set pin_y2 [expr {max($pin_y2, [microns [$box yMax]])}]
+}
+set band_y1 [expr {$pin_y1 - $::env(PIN_BAND_UM)}]
+set band_y2 [expr {$pin_y2 + $::env(PIN_BAND_UM)}]
+
+set channel_blockages 0
+foreach row {{0 1 2 3} {4 5 6 7}} {
+  set x $core_margin
+  foreach index $row {
+    set box [[lindex $slices $index] getBBox]
+    set x2 [microns [$box xMin]]
+    set y1 [microns [$box yMin]]
+    set y2 [microns [$box yMax]]
+    foreach {from to} [list $y1 [expr {$y1 + $band_y1}] [expr {$y1 + $band_y2}] $y2] {
+      set blockage [odb::dbBlockage_create $block [dbu $x] [dbu $from] [dbu $x2] [dbu $to]]
+      odb::dbIntProperty_create $blockage placement_only 1
+      incr channel_blockages
+    }
+    set x [microns [$box xMax]]
+    if {$index < 4} {
+      set blockage [odb::dbBlockage_create $block [$box xMin] [dbu $core_margin] [$box xMax] [$box yMin]]
+      odb::dbIntProperty_create $blockage placement_only 1
+      incr channel_blockages
+    }
+  }
+}
+puts [format "channels: %d blockages, pin band %.3f to %.3f um in the slice" \
+  $channel_blockages $band_y1 $band_y2]
 
 # ----------------------------------------------------------------------------
 # PLL and its ring

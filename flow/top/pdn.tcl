@@ -25,12 +25,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2, M5 straps over the top's own rows, and an M8/M9 mesh
-# that takes the bumps. Cuts above M5 stand at least 0.114 um apart, which
+# that takes the bumps. The M5 straps stand at the slice's 5.4 um pitch,
+# two pairs in each channel: at 10.8 um the first routed top read its worst
+# static drop (42.6% on VDD) in the channels, where one pair fed the cells. Cuts above M5 stand at least 0.114 um apart, which
 # meets the V6 and V8 spacing that pdngen's default arrays break.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -nets {VDD VSS} -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -nets {VDD VSS} -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -47,10 +49,13 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # VDDA and VSSA come from their own M9 straps over the PLL. The 10 um halo
-# keeps the digital mesh out of the ring.
+# keeps the digital mesh out of the ring. At a 10 um pitch the first
+# routed top read 1.03% of VDDA drop in sign-off, with the whole current
+# on the two straps under the pad and then along the PLL's M6 pin bars, so
+# the straps stand at 5 um, three of each net under a pad.
 define_pdn_grid -name pll -macro -cells [[$pll getMaster] getName] -voltage_domains CORE \
   -halo {10 10 10 10} -grid_over_boundary
-add_pdn_stripe -grid pll -layer M9 -nets {VDDA VSSA} -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid pll -layer M9 -nets {VDDA VSSA} -width 1.6 -spacing 0.9 -pitch 5.0  -offset 2.0
 add_pdn_connect -grid pll -layers {M6 M9} -cut_pitch 0.114
 
 pdngen

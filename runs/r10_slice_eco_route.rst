@@ -1,0 +1,54 @@
+=============================================
+Runs r10 and r11: slice ECO with its detailed route
+=============================================
+
+``make slice-eco slice-final slice-views`` at six threads on the routed
+database of run r08, with the ECO stage of run r09. Its purpose is to
+finish the ECO whose detailed route r09 had stopped, and to take its
+database through fill, GDS and views.
+
+Detailed route of the ECO
+=========================
+
+A first try kept the wires of every net that the ECO had not touched, as
+in r09. The detailed router took the guides of every net all the same
+and routed them again over the old wires: its first pass reported
+525,630 violations at 30% and 847,081 at 60%, and it was stopped. The
+stage now clears every signal wire after the incremental global route
+and keeps the guides, so the detailed route is a full one (50,912 nets).
+It took 51 minutes and 22.6 GB, with seven passes::
+
+    pass        0      1     2    3    4    5    6
+    violations  11210  1261  692  32   2    2    0
+
+Figures
+=======
+
+The stage's own extraction before and after the ECO (``eco.rpt``)::
+
+    eco_in   FF  hold   wns     -3.3 ps  tns      -18.1 ps
+    eco      2 slew drivers sized up
+    eco      31 hold buffers at endpoints
+    eco      drc markers 0
+    eco_out  SS  setup  wns      3.4 ps  tns        0.0 ps
+    eco_out  SS  hold   wns      4.7 ps  tns        0.0 ps
+    eco_out  FF  setup  wns     75.8 ps  tns        0.0 ps
+    eco_out  FF  hold   wns     -0.4 ps  tns       -0.4 ps
+    eco_out  slew and capacitance violators:
+    eco_hold_249412/A                     320.00  326.89   -6.89 (VIOLATED)
+
+The eight slew pins of r08 are gone, and hold at FF moved from -3.3 ps
+on 11 endpoints to -0.4 ps on one: ``grid_data_q[16]``, which the stage
+had left without a buffer (1.2 ps of hold, 24.5 ps of setup, against the
+25 ps the stage kept). The new route moved slews by a few percent, and
+the net into one new hold buffer came out at 326.9 ps.
+
+Run r11
+=======
+
+The stage's limits are set from r10: hold is mended up to 5 ps to spare
+(3 ps before) where setup keeps 20 ps (25 ps before), and drivers are
+sized against 300 ps of slew instead of the kit's 320 ps limit. r11 runs
+the stage with these on the same database of r08, and the final stage
+now reads the ECO's database by default (``SLICE_FINAL_FROM=eco``). Its
+figures follow in this record once it has run.
