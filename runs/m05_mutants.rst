@@ -1,6 +1,6 @@
-=================================================
+=============================================
 Run m05: mutants, checks inside the design
-=================================================
+=============================================
 
 The five survivors of run m04 were taken up again with checks that look
 inside the design, as a chip team would write them for the protocol

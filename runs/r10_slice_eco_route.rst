@@ -1,6 +1,6 @@
-=============================================
+===================================================
 Runs r10 and r11: slice ECO with its detailed route
-=============================================
+===================================================
 
 ``make slice-eco slice-final slice-views`` at six threads on the routed
 database of run r08, with the ECO stage of run r09. Its purpose is to
@@ -51,4 +51,31 @@ The stage's limits are set from r10: hold is mended up to 5 ps to spare
 sized against 300 ps of slew instead of the kit's 320 ps limit. r11 runs
 the stage with these on the same database of r08, and the final stage
 now reads the ECO's database by default (``SLICE_FINAL_FROM=eco``). Its
-figures follow in this record once it has run.
+detailed route took 51 minutes and 23.2 GB in seven passes (11,204,
+1,107, 769, 17, 1, 1 and 0 violations)::
+
+    eco      4 slew drivers sized up
+    eco      39 hold buffers at endpoints
+    eco      drc markers 0
+    eco_out  SS  setup  wns      5.1 ps  tns        0.0 ps
+    eco_out  SS  hold   wns      5.4 ps  tns        0.0 ps
+    eco_out  FF  setup  wns     75.6 ps  tns        0.0 ps
+    eco_out  FF  hold   wns      2.3 ps  tns        0.0 ps
+    eco_out  cells 49821  cell area 7622.7 um2
+
+Hold now holds at both corners, and three pins of standard cells stand
+over the 320 ps limit on the stage's extraction (367.7 ps at the input of
+the hold buffer ``eco_hold_259413``, 347.2 and 345.6 ps on the net of
+``_68060_``), each on a net whose new route came out longer, so a driver
+sized against a target before the route can still end over the limit
+after it. The final stage's
+insertion reads 211.0 to 288.6 ps at SS, against 225 ps.
+
+The stage's violator list of r11 also named 96 SRAM pins, because the
+stage set the slice's design slew limit back to 320 ps before it, which
+holds pins that the SRAM views leave free (the weight bank's unused write
+data, tied low, at 563 ps). The stage now lifts the design limit there
+instead, so that only Liberty's limits count, as in sign-off; the
+database is the same. r11's views, GDS and netlist are the slice's
+hand-off views from here on, and its whole sign-off run follows in
+``runs/r11_slice_signoff.txt``.

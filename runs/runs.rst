@@ -33,6 +33,7 @@ r08     slice    GDS and views     +5.5      0.0         -3.3         0         
 r09     slice    ECO, stopped      +5.5      0.0         -3.3         --        --       --
 t13     top      GDS, markers      -497.1    -69.9       -292.8       10,178    1,392    8,599
 r10     slice    ECO route         +3.4      0.0         -0.4         --        0        7,622
+r11     slice    ECO route, GDS    +5.1      0.0         +2.3         --        0        7,623
 t14     top      placement         -123.1    -2.07       --           --        --       --
 t15     top      placement         -70.7     -0.315      --           --        --       --
 t15     top      clock tree        -149.8    -3.29       +14.8        --        --       8,725
@@ -67,7 +68,8 @@ the final stage's extraction, and its whole sign-off run is recorded in
 in ``runs/r08_slice_signoff.txt``.
 
 Run r10 is the slice's ECO stage of r09 with its detailed route run to
-the end over every net, on the routed database of r08. Runs t14 and t15
+the end over every net, on the routed database of r08, and r11 the same
+with the margins set from r10 (``runs/r10_slice_eco_route.rst``). Runs t14 and t15
 place the top with an 85 um spine and placement blockages over the
 channels and margins (``runs/t14_top_spine.rst``). Run m05 examined the
 five surviving mutants again (``runs/m05_mutants.rst``).

@@ -1,6 +1,6 @@
-=============================================
+===================================================
 Runs t14 and t15: taller spine, placement blockages
-=============================================
+===================================================
 
 Placement trials of the top (``make top-place`` at four threads, each in
 a folder of its own, from the synthesis of run t13) against the cause

@@ -287,8 +287,11 @@ if {$markers > 0} {
 # Timing after the ECO
 # ----------------------------------------------------------------------------
 
+# The design's slew limit is lifted again, so that only Liberty's limits
+# count, as in sign-off. A design limit would also hold the SRAM pins,
+# whose views state none.
 extract_and_time $work eco_out
-set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+set_max_transition 1e6 [current_design]
 summary $report [timing_summary eco_out $corners]
 summary $report [design_area_line eco_out]
 tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}

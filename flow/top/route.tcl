@@ -445,9 +445,16 @@ set congestion_flag [expr {$overflow > 0 ? "-allow_congestion" : ""}]
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-# GRT_REPAIR=0 leaves the repair out, for a run that only proves the
-# layout steps
-if {$::env(GRT_REPAIR)} {
+# GRT_REPAIR: none, design (slew, capacitance and fanout only) or full
+# (also setup and hold). On the top of run t15, setup repair on the global
+# routes left its worst endpoint at -333.7 ps after 900 passes (the enable
+# of a lane stage's clock gate behind an input port), so the flow repairs
+# electrical limits only until the cause is mended.
+set repair $::env(GRT_REPAIR)
+if {$repair ni {none design full}} {
+  error "route: GRT_REPAIR is none, design or full, not $repair"
+}
+if {$repair ne "none"} {
   # The tree stage keeps its clock gates from repair, and repair_design
   # then stops (RSZ-3006) on a long scan enable net that ends on one. The
   # gates are released here, and cloning stays off so that no gate is
@@ -466,12 +473,14 @@ if {$::env(GRT_REPAIR)} {
   detailed_placement
   global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_design.rpt
 
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning -verbose
-  repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_timing.rpt
+  if {$repair eq "full"} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning -verbose
+    repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_timing.rpt
+  }
 
   foreach inst $released {
     $inst setDoNotTouch 1
