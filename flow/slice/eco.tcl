@@ -256,7 +256,7 @@ foreach net [$block getNets] {
 summary $report "eco      $cleared signal wires cleared for the detailed route"
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Detailed route
 # ----------------------------------------------------------------------------
 
 detailed_route \
@@ -264,6 +264,9 @@ detailed_route \
   -droute_end_iter $::env(DRT_END_ITER) \
   -verbose 1
 
+# The routed database is written before the extraction below, which drops
+# the router's patches from every wire, and becomes the stage's output once
+# the checks pass
 write_stage $work/eco_detailed.odb
 
 set markers 0
@@ -297,4 +300,4 @@ summary $report [design_area_line eco_out]
 tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
 summary $report "eco_out  slew and capacitance violators:\n$violators"
 
-write_stage $::env(STAGE_OUT)
+file copy -force $work/eco_detailed.odb $::env(STAGE_OUT)
