@@ -144,7 +144,20 @@ sources.VDD = [
   ["M9", 553.08, 431.0], ["M9", 603.08, 419.0], ["M9", 603.08, 425.0], ["M9", 603.08, 431.0],
   ["M9", 653.08, 419.0], ["M9", 653.08, 425.0], ["M9", 653.08, 431.0], ["M9", 703.08, 419.0],
   ["M9", 703.08, 425.0], ["M9", 703.08, 431.0], ["M9", 753.08, 419.0], ["M9", 753.08, 425.0],
-  ["M9", 753.08, 431.0], ["M9", 803.08, 419.0], ["M9", 803.08, 425.0], ["M9", 803.08, 431.0]
+  ["M9", 753.08, 431.0], ["M9", 803.08, 419.0], ["M9", 803.08, 425.0], ["M9", 803.08, 431.0],
+  ["M9", 3.08, 469.0], ["M9", 3.08, 475.0], ["M9", 3.08, 481.0], ["M9", 53.08, 469.0],
+  ["M9", 53.08, 475.0], ["M9", 53.08, 481.0], ["M9", 103.08, 469.0], ["M9", 103.08, 475.0],
+  ["M9", 103.08, 481.0], ["M9", 153.08, 469.0], ["M9", 153.08, 475.0], ["M9", 153.08, 481.0],
+  ["M9", 203.08, 469.0], ["M9", 203.08, 475.0], ["M9", 203.08, 481.0], ["M9", 253.08, 469.0],
+  ["M9", 253.08, 475.0], ["M9", 253.08, 481.0], ["M9", 303.08, 469.0], ["M9", 303.08, 475.0],
+  ["M9", 303.08, 481.0], ["M9", 353.08, 469.0], ["M9", 353.08, 475.0], ["M9", 353.08, 481.0],
+  ["M9", 403.08, 469.0], ["M9", 403.08, 475.0], ["M9", 403.08, 481.0], ["M9", 453.08, 469.0],
+  ["M9", 453.08, 475.0], ["M9", 453.08, 481.0], ["M9", 503.08, 469.0], ["M9", 503.08, 475.0],
+  ["M9", 503.08, 481.0], ["M9", 553.08, 469.0], ["M9", 553.08, 475.0], ["M9", 553.08, 481.0],
+  ["M9", 603.08, 469.0], ["M9", 603.08, 475.0], ["M9", 603.08, 481.0], ["M9", 653.08, 469.0],
+  ["M9", 653.08, 475.0], ["M9", 653.08, 481.0], ["M9", 703.08, 469.0], ["M9", 703.08, 475.0],
+  ["M9", 703.08, 481.0], ["M9", 753.08, 469.0], ["M9", 753.08, 475.0], ["M9", 753.08, 481.0],
+  ["M9", 803.08, 469.0], ["M9", 803.08, 475.0], ["M9", 803.08, 481.0]
 ]
 sources.VSS = [
   ["M9", 28.08, 44.0], ["M9", 28.08, 50.0], ["M9", 28.08, 56.0], ["M9", 78.08, 44.0],
@@ -254,15 +267,29 @@ sources.VSS = [
   ["M9", 578.08, 456.0], ["M9", 628.08, 444.0], ["M9", 628.08, 450.0], ["M9", 628.08, 456.0],
   ["M9", 678.08, 444.0], ["M9", 678.08, 450.0], ["M9", 678.08, 456.0], ["M9", 728.08, 444.0],
   ["M9", 728.08, 450.0], ["M9", 728.08, 456.0], ["M9", 778.08, 444.0], ["M9", 778.08, 450.0],
-  ["M9", 778.08, 456.0]
+  ["M9", 778.08, 456.0], ["M9", 28.08, 494.0], ["M9", 28.08, 500.0], ["M9", 28.08, 506.0],
+  ["M9", 78.08, 494.0], ["M9", 78.08, 500.0], ["M9", 78.08, 506.0], ["M9", 128.08, 494.0],
+  ["M9", 128.08, 500.0], ["M9", 128.08, 506.0], ["M9", 178.08, 494.0], ["M9", 178.08, 500.0],
+  ["M9", 178.08, 506.0], ["M9", 228.08, 494.0], ["M9", 228.08, 500.0], ["M9", 228.08, 506.0],
+  ["M9", 278.08, 494.0], ["M9", 278.08, 500.0], ["M9", 278.08, 506.0], ["M9", 328.08, 494.0],
+  ["M9", 328.08, 500.0], ["M9", 328.08, 506.0], ["M9", 378.08, 494.0], ["M9", 378.08, 500.0],
+  ["M9", 378.08, 506.0], ["M9", 428.08, 494.0], ["M9", 428.08, 500.0], ["M9", 428.08, 506.0],
+  ["M9", 478.08, 494.0], ["M9", 478.08, 500.0], ["M9", 478.08, 506.0], ["M9", 528.08, 494.0],
+  ["M9", 528.08, 500.0], ["M9", 528.08, 506.0], ["M9", 578.08, 494.0], ["M9", 578.08, 500.0],
+  ["M9", 578.08, 506.0], ["M9", 628.08, 494.0], ["M9", 628.08, 500.0], ["M9", 628.08, 506.0],
+  ["M9", 678.08, 494.0], ["M9", 678.08, 500.0], ["M9", 678.08, 506.0], ["M9", 728.08, 494.0],
+  ["M9", 728.08, 500.0], ["M9", 728.08, 506.0], ["M9", 778.08, 494.0], ["M9", 778.08, 500.0],
+  ["M9", 778.08, 506.0]
 ]
 sources.VDDA = [
-  ["M9", 780.032, 19.8], ["M9", 780.032, 25.8], ["M9", 780.032, 31.8], ["M9", 790.032, 19.8],
-  ["M9", 790.032, 25.8], ["M9", 790.032, 31.8]
+  ["M9", 780.032, 19.8], ["M9", 780.032, 25.8], ["M9", 780.032, 31.8], ["M9", 785.032, 19.8],
+  ["M9", 785.032, 25.8], ["M9", 785.032, 31.8], ["M9", 790.032, 19.8], ["M9", 790.032, 25.8],
+  ["M9", 790.032, 31.8]
 ]
 sources.VSSA = [
-  ["M9", 805.032, 19.8], ["M9", 805.032, 25.8], ["M9", 805.032, 31.8], ["M9", 815.032, 19.8],
-  ["M9", 815.032, 25.8], ["M9", 815.032, 31.8]
+  ["M9", 802.532, 19.8], ["M9", 802.532, 25.8], ["M9", 802.532, 31.8], ["M9", 807.532, 19.8],
+  ["M9", 807.532, 25.8], ["M9", 807.532, 31.8], ["M9", 812.532, 19.8], ["M9", 812.532, 25.8],
+  ["M9", 812.532, 31.8], ["M9", 816.882, 19.8], ["M9", 816.882, 25.8], ["M9", 816.882, 31.8]
 ]
 # END generated power sources
 
