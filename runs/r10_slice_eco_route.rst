@@ -79,3 +79,12 @@ instead, so that only Liberty's limits count, as in sign-off; the
 database is the same. r11's views, GDS and netlist are the slice's
 hand-off views from here on, and its whole sign-off run follows in
 ``runs/r11_slice_signoff.txt``.
+
+A first whole sign-off run on r11 failed routing (14,323 minimum-area
+markers on M2 among others, with the note that no wire held a patch) and
+lvs (7 M2 shapes of the database missing from the GDS). The stage had
+written its database after ``extract_parasitics``, which drops the
+router's patches from every wire. The stage now writes the routed
+database before its extraction, and r11's database taken at that point
+was run through fill, GDS and views again; its whole run passes routing
+and lvs and stays open on electrical alone (``runs/r11_slice_signoff.txt``).

@@ -37,6 +37,7 @@ r11     slice    ECO route, GDS    +5.1      0.0         +2.3         --        
 t14     top      placement         -123.1    -2.07       --           --        --       --
 t15     top      placement         -70.7     -0.315      --           --        --       --
 t15     top      clock tree        -149.8    -3.29       +14.8        --        --       8,725
+t15     top      GDS               -467.2    -59.1       -248.6       0         0        8,886
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -71,7 +72,9 @@ Run r10 is the slice's ECO stage of r09 with its detailed route run to
 the end over every net, on the routed database of r08, and r11 the same
 with the margins set from r10 (``runs/r10_slice_eco_route.rst``). Runs t14 and t15
 place the top with an 85 um spine and placement blockages over the
-channels and margins (``runs/t14_top_spine.rst``). Run m05 examined the
+channels and margins (``runs/t14_top_spine.rst``), and t15 goes on
+to a converged global route, a detailed route without markers and the
+GDS (``runs/t15_top_route.rst``). Run m05 examined the
 five surviving mutants again (``runs/m05_mutants.rst``).
 
 ``runs/signoff.csv`` holds the main figures of each level's last whole

@@ -368,6 +368,16 @@ model = ["views/fracn_pll/fracn_pll_model.sv"]
 # Crossings
 # ============================================================================
 
+# The last flop of each top scan chain drives its scan_out port. Which
+# flops end the chains follows the placement, so the entry names the ports,
+# and it stands first so that the qualified entries below do not take a
+# shadow register that ends a chain.
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "last flops of the top's scan chains, which drive their scan_out ports; those ports carry no functional value in func mode"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
@@ -426,11 +436,6 @@ from   = ["scan_in"]
 to     = ["u_slice*.scan_in"]
 reason = "top scan inputs that feed the first flop of a slice's chain; in func mode scan_en is low and the slice's flops take their data inputs"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_pll_ctl.u_ref_reset_sync.q", "u_reg_port.u_mirror.q[98]"]
-to     = ["scan_out"]
-reason = "last flops of top scan chains, which drive their scan_out ports; those ports carry no functional value in func mode"
 
 # ============================================================================
 # Scan

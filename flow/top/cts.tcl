@@ -162,7 +162,9 @@ tee -quiet -append -file $report {report_clock_skew -hold -digits 1}
 detailed_placement -max_displacement {100 110}
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+# Gate cloning stays off: in run t15 it copied the cfg_clk tree's root
+# onto a new clock net of 159 pins with no buffer (2 ns of slew)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning -verbose
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
 
 detailed_placement
