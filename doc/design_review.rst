@@ -95,10 +95,10 @@ The cases are listed in the following table.
        Die 828.2 x 515.7 um (specification, sections 6.3 and 6.4).
      - Top floorplan with placement and routing blockages over the ring,
        checked by the flow's global placement stage (runs t02f to t06),
-       with the PLL on the track grid (run t06). The top's first routed
-       layout (run t13) escapes all 36 PLL pins through the opened west
-       side of the ring; its 1,392 DRC markers all lie in the south row's
-       middle channels, none at the PLL.
+       with the PLL on the track grid (run t06). The routed tops of runs
+       t13 and t15 escape all 36 PLL pins through the opened west side of
+       the ring; t15 is routed with no marker, and the 1,392 markers of
+       t13 all lay in the south row's middle channels, none at the PLL.
    * - R6
      - The clock path from the PLL pin to the clock pin of the west slice
        of the north row is about 990 um. With RVT buffers it arrives after
@@ -114,10 +114,14 @@ The cases are listed in the following table.
        slice pin: 445 to 569 ps with the tree builder's own tree (records
        t06 and t07), and 412 to 413 ps with the placed trunk that is now
        the flow's tree (run t09), against 370 ps. On the first routed
-       top (run t13) the trunk lost its double-width rule and crosses the
-       congested channel mouths: 633 to 684 ps to the slice pins. The
-       routed slice alone measured 250 ps mean and 287 ps maximum (run
-       r08) against its 225 ps share. The flat check on the routed top and slices (runs t13 and r08) reads 650 to 701 ps at the slice pins, 289 to 292 ps inside, and 1,179.9 ps to the latest flop against 595 ps. Open.
+       top (run t13) the trunk lost its double-width rule and crossed the
+       congested channel mouths: 633 to 684 ps to the slice pins. With
+       the rule kept and no congestion (run t15) the final stage reads
+       608 to 635 ps. The routed slice alone measured 262 ps in its
+       sign-off run (run r11) against its 225 ps share. The flat check on
+       the routed top and slices (runs t15 and r11) reads 625 to 651 ps at
+       the slice pins, 294 ps inside and 991.4 ps to the latest flop
+       against 595 ps. Open.
    * - R7
      - The energy register file is 33.6 um tall, but the logic band
        between the SRAM tiers was 33 um, so the macro overlapped a tier.
@@ -174,9 +178,9 @@ The cases are listed in the following table.
        ``signoff run --early`` passes on it (run t02f). The tree stage
        hangs each forwarded clock on the leaf of its port registers (run
        t07). The project's flat timing of the routed top with eight routed
-       slices (runs t13 and r08) ran with the top's SDC, forwarded
-       clocks included, on a first-pass layout that misses setup by
-       594.1 ps and hold by 292.8 ps; the paths from the port registers
+       slices (runs t15 and r11) ran with the top's SDC, forwarded
+       clocks included, on a layout that misses setup by 521.7 ps and
+       hold by 248.6 ps; the paths from the port registers
        to the forwarded clock ports were not read out of it yet. Open.
    * - S2
      - A slice that receives no grid word in a slot never frees its old

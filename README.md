@@ -29,7 +29,10 @@ review or a failing test. Both levels have a routed GDS. Every figure
 below comes from the run named beside it (records in `runs/`): the slice
 from run r11 and its whole sign-off run, the top's layout from run t15,
 both with the flow of commit e3bb058, and the testbench figures from the
-slice's whole sign-off run of r11. TOP_SIGNOFF_STATUS CI (`.ci/run` in a
+slice's whole sign-off run of r11. The top's whole sign-off run on t15
+is recorded in `runs/t15_top_signoff.txt` as far as it had come at the
+time of this commit; the checks it had not finished are named there and
+below. CI (`.ci/run` in a
 clean clone with an empty HOME) last passed all eight steps on commit
 249b03b.
 
@@ -52,7 +55,12 @@ Closed:
   10,178 overflow and 1,392 markers in the south row's channels;
 - the project's own checks run in `make own-checks` and `make signoff`,
   each seen to fail on a planted fault (`make own-checks-faults`). On the
-  routed layouts of r11 and t15: OWN_CHECKS_STATUS
+  routed layouts of r11 and t15 (`runs/t15_own_checks.txt`, the top's
+  netlist and parasitics from its final stage) the SLVT share is 12.5%
+  (slice) and 7.4% (top), slice utilization 54.3%, channels 11.77 um and
+  VDDA drop 0.84 mV (0.12%); the four-state simulations pass, and all 28
+  scan chains of the top (71,019 flops with the slices') shift clean.
+  Flat timing and flat clock insertion run and fail (see Open);
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs
   sign-off on each and then the own checks.
 
@@ -78,7 +86,16 @@ Open (each row in `signoff/pending`):
   register port lost its buffers to gate cloning in the tree stage's
   repair (159 clock pins at 2 ns of slew, in t13 and t15); the stage now
   repairs without cloning, which no run has used yet;
-TOP_OPEN_ITEMS
+- the top's whole sign-off run on t15 (`runs/t15_top_signoff.txt`):
+  slack (setup -467.2 ps at SS, hold -248.6 ps at FF), clocks (port
+  registers up to 172 ps from the mean arrival against 47 ps, 1,753 ps of
+  clock slew on the cloned `cfg_clk` net), electrical (457 pins over the
+  slew limit, most on that net) and levels (the slice is open) are open
+  and listed. Crossings failed on an entry that named the old chain ends;
+  the corrected entry passes 13 of 13 on the same netlist (`signoff run
+  --only crossings`). The checks macros, grid, routing, ir, drc, lvs, levels and record had not finished when this was written, so the top's routing, drc, lvs and static drop have no sign-off figure on this layout (t13's failed in the channels that t15 keeps clear). The project's flat timing reads
+  setup -521.7 ps at SS and hold -248.6 ps at FF in func mode and
+  -576.1 ps of hold in shift mode;
 - the top's mutant draw over all modules catches 25 of 30 against a bar
   of 26. The five survivors were examined again (run m05): no legal
   stimulus at the ports reaches them, and the sign-off command admits no
@@ -102,12 +119,12 @@ in the following table.
 | Top size | about 16,000 cells (estimate) | 39,826 after synthesis | t05 |
 | Slice outline | 152 x 206 um (estimate) | 172.7 x 207.9 um | r07 |
 | Slice utilization | 52% | 51.7% placed, 54.3% routed | r06 (`make check-utilization`), r11 |
-| Channels between slices | at most 12 um | 11.77 um | t06 |
+| Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
-| SLVT share | at most 35% at each level | slice 12.4%, top 8.8% of cells, routed | r08, t13 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins 650 to 701 ps; in the slice 289 to 292 ps; flat 1,179.9 ps (all at SS, flat netlists and parasitics) | t13 with r08 (`make check-clock-insertion`) |
+| SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins 625 to 651 ps; in the slice 294 ps; flat 991.4 ps (all at SS, flat netlists and parasitics) | t15 with r11 (`make check-clock-insertion`) |
 | Slice workload power | -- | 76.5 mW at TT, IR drop 0.69% | r11 sign-off |
-| VDDA drop | 1% at 6 mA | 1.10 mV (0.16%) on the routed top's grid | t13 (`make check-vdda-drop`) |
+| VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6, top M1-M7, each with 0 markers left by the router | r11, t15 |
 | Coverage | 90% of lines and branches | 99.6% lines, 96.8% branches | m03 |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30), 80% (16 of 20); slice 87%, 75% | m05, r11 sign-off |
@@ -132,11 +149,11 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 |---|---|
 | `make slice-place` | slice synthesis, floorplan, placement, in `build/bf_slice/` |
 | `make slice-check` | floorplan and scan targets of the placed slice |
-| `make slice-route slice-final slice-views` | clock tree, routing, GDS and abstract views of the slice |
+| `make slice-route slice-final slice-views` | clock tree, routing, ECO, GDS and abstract views of the slice |
 | `make top-place` | top synthesis, floorplan, placement, in `build/bf_top/` |
 | `make top-scan top-cts top-route top-final` | top scan chains, clock tree (`TOP_TREE=trunk`, the default, or `stock`), routing on M1 to M7, GDS with the slices merged |
 | `make slice-groute` | the slice's global route and its repair, before the long detailed route |
-| `make slice-eco` | hold and slew ECO on the routed slice (read by the final stage with `SLICE_FINAL_FROM=eco`) |
+| `make slice-eco` | hold and slew ECO on the routed slice, with a new detailed route; the final stage reads its database (`SLICE_FINAL_FROM=route` skips it) |
 | `make top-power-sources` | writes the bump sources of `signoff/bf_top.toml` from the top's power grid (`top-power-sources-check` compares) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks |
 | `make own-checks` | the project's own checks (SLVT share, utilization, clock insertion, flat timing, VDDA drop, four-state and scan shift simulation) |
