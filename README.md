@@ -38,7 +38,7 @@ clean clone with an empty HOME) last passed all eight steps on commit
 
 Closed:
 - all testbench runs pass on the RTL and on the synthesised and final
-  netlists (gate simulation in the whole sign-off runs r11 and t13), with
+  netlists (gate simulation in the whole sign-off runs r11 and t15), with
   the workload figures below; the eleven runs took 34.3 s in r11's run;
 - line and branch coverage with the bench alone: 99.6% and 96.8% (run
   m03); the slice's mutant draws pass (26 of 30, 15 of 20, run r11);
@@ -93,7 +93,7 @@ Open (each row in `signoff/pending`):
   slew limit, most on that net) and levels (the slice is open) are open
   and listed. Crossings failed on an entry that named the old chain ends;
   the corrected entry passes 13 of 13 on the same netlist (`signoff run
-  --only crossings`). The checks macros, grid, routing, ir, drc, lvs, levels and record had not finished when this was written, so the top's routing, drc, lvs and static drop have no sign-off figure on this layout (t13's failed in the channels that t15 keeps clear). The project's flat timing reads
+  --only crossings`). Lvs finds 2 shorts among neighbouring slice output pins (t13: 41, VDD to VSS among them), which the router did not see on the slices' notched abstract, and the static drop is 2.25% on VDD and 3.06% on VSS against 1%, worst inside the slices (t13: 42.6% and 19.8%); VDDA now passes. Grid and macros pass. The checks routing, drc, levels and record had not finished when this was written, so the top's router rules and drc have no sign-off result on this layout (t13's failed in the channels that t15 keeps clear). The project's flat timing reads
   setup -521.7 ps at SS and hold -248.6 ps at FF in func mode and
   -576.1 ps of hold in shift mode;
 - the top's mutant draw over all modules catches 25 of 30 against a bar
