@@ -40,7 +40,7 @@ endef
 
 OWN_CHECKS := check-slvt-share check-utilization check-clock-insertion check-flat-timing \
   check-vdda-drop check-pll-ring check-four-state-synth check-four-state-final check-scan-shift-slice \
-  check-scan-shift-top check-handoff-views
+  check-scan-shift-top check-handoff-views check-port-paths check-status-count
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
@@ -127,6 +127,21 @@ HANDOFF_MODELS := $(HANDOFF_OUT)/bf_top_ss.lib $(HANDOFF_OUT)/bf_top_tt.lib $(HA
 
 check-handoff-views:
 	$(call check_log,handoff_views,$(call handoff_check,$(word 1,$(HANDOFF_MODELS)),$(word 2,$(HANDOFF_MODELS)),$(word 3,$(HANDOFF_MODELS)),built))
+
+# No input port reaches an output or a clock gate enable through logic
+# alone, and the stream readies leave flops (the top's synthesised netlist)
+PORT_PATHS_LIBS := $(SS_LIBS) $(SLICE_VIEWS)/bf_slice_ss.lib $(PLL_VIEWS)/fracn_pll_ss.lib
+port_paths = $(PYTHON) scripts/checks/port_paths.py --netlist $(1) --top bf_top \
+  $(foreach lib,$(PORT_PATHS_LIBS),--liberty $(lib)) \
+  --clock ref_clk --clock cfg_clk --clock scan_clk \
+  --skip-output west_clk --skip-output east_clk --registered '*_tready'
+check-port-paths:
+	$(call check_log,port_paths,$(call port_paths,$(CHECK_TOP_SYNTH)))
+
+# lyr_in's two-byte status counters equal plain 16-bit counters (a proof
+# by property-directed reachability from the RTL)
+check-status-count:
+	$(call check_log,status_count,scripts/checks/status_count_proof.sh $(CHECKS_WORK)/status_count)
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -224,4 +239,7 @@ own-checks-faults:
 	  $(HANDOFF_NARROW_BUS) --fault narrow_bus
 	$(call expect_fail,handoff_views_narrow_bus,$(call handoff_check,$(word 1,$(HANDOFF_MODELS)),$(HANDOFF_NARROW_BUS),$(word 3,$(HANDOFF_MODELS)),narrow_bus))
 	@$(PYTHON) tests/faults/handoff_model.py $(word 1,$(HANDOFF_MODELS)) $(HANDOFF_SHIFTED_SETUP) --fault shifted_setup
+	$(call expect_fail,port_paths_feedthrough,$(call port_paths,tests/faults/port_paths_feedthrough.v))
+	$(call expect_fail,status_count_flag_idle,scripts/checks/status_count_proof.sh \
+	  $(FAULTS_WORK)/status_count_flag_idle flag_idle)
 	$(call expect_fail,handoff_views_shifted_setup,$(call handoff_check,$(HANDOFF_SHIFTED_SETUP),$(word 2,$(HANDOFF_MODELS)),$(word 3,$(HANDOFF_MODELS)),shifted_setup))

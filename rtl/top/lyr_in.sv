@@ -188,28 +188,48 @@ module lyr_in
   // of six-beat PRBs never has, is dropped instead of installing it twice.
   // The status counters sit by the register port, so they count a copy of
   // the events one cycle later.
+  // Each counter counts in two bytes: the high byte steps on a registered
+  // flag that holds while the low byte reads 8'hFF, so no carry runs
+  // through all sixteen bits in one cycle (a 16-bit increment was a chain of
+  // 15 gates, about 900 ps at SS on the top's global routes). The flag is
+  // set from the low byte's next value, so every count equals that of a
+  // plain 16-bit counter in every cycle after reset.
   logic install_counted;
   logic drop_counted;
+  logic installed_low_full;
+  logic dropped_low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      install         <= 1'b0;
-      drop            <= 1'b0;
-      install_counted <= 1'b0;
-      drop_counted    <= 1'b0;
-      slots_installed <= 16'd0;
-      slots_dropped   <= 16'd0;
+      install            <= 1'b0;
+      drop               <= 1'b0;
+      install_counted    <= 1'b0;
+      drop_counted       <= 1'b0;
+      slots_installed    <= 16'd0;
+      slots_dropped      <= 16'd0;
+      installed_low_full <= 1'b0;
+      dropped_low_full   <= 1'b0;
     end else begin
       install         <= beat_install;
       drop            <= head_take & head_start & ~install_now;
       install_counted <= install;
       drop_counted    <= drop;
       if (install_counted) begin
-        slots_installed <= slots_installed + 16'd1;
+        slots_installed[7:0] <= slots_installed[7:0] + 8'd1;
+        if (installed_low_full) begin
+          slots_installed[15:8] <= slots_installed[15:8] + 8'd1;
+        end
       end
+      installed_low_full <= install_counted ? (slots_installed[7:0] == 8'hFE)
+                                            : (slots_installed[7:0] == 8'hFF);
       if (drop_counted) begin
-        slots_dropped <= slots_dropped + 16'd1;
+        slots_dropped[7:0] <= slots_dropped[7:0] + 8'd1;
+        if (dropped_low_full) begin
+          slots_dropped[15:8] <= slots_dropped[15:8] + 8'd1;
+        end
       end
+      dropped_low_full <= drop_counted ? (slots_dropped[7:0] == 8'hFE)
+                                       : (slots_dropped[7:0] == 8'hFF);
     end
   end
 
