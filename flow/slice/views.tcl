@@ -269,11 +269,28 @@ if {[info exists ::env(LEF_OUT)] && $::env(LEF_OUT) ne ""} {
   # extent of the slice's shapes, 0.517 um inside its north and south
   # edges, and the top routed in those strips (run t15), so the cover is
   # drawn over the whole outline.
+  # Every routing layer up to the slice's top layer is covered, used yet or
+  # not, so that an abstract written before routing (VIEWS_FROM=cts) blocks
+  # the same layers as the routed slice's.
   set cover   [lef_obstructions $cover_lef $dbu]
   set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  foreach layer [dict keys $cover] {
-    dict set cover $layer [list $outline]
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set ordered [dict create]
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+      dict set ordered $name [list $outline]
+    } elseif {[dict exists $cover $name]} {
+      dict set ordered $name [list $outline]
+    }
   }
+  foreach name [dict keys $cover] {
+    if {![dict exists $ordered $name]} {
+      error "views: obstruction layer $name is not a layer of the technology"
+    }
+  }
+  set cover $ordered
   set cleared 0
   foreach clearance $clearances {
     lassign $clearance layer name pin zone

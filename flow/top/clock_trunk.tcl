@@ -417,7 +417,7 @@ proc build_clock_trunk {root} {
   }
 
   # Each slice pair shares a tap, halfway between the two clock pins and
-  # just west of them, in the west margin or a channel
+  # just outside the face that carries them, in a margin or a channel
   set offset [dbu $::env(TRUNK_TAP_OFFSET_UM)]
   set columns [dict create]
   foreach iterm $slice_pins {
@@ -427,7 +427,9 @@ proc build_clock_trunk {root} {
   foreach x [lsort -integer [dict keys $columns]] {
     set pins [dict get $columns $x]
     set ys   [lmap iterm $pins {lindex [trunk_center $iterm] 1}]
-    lappend taps [list [expr {$x - $offset}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] $pins]
+    set box  [[[lindex $pins 0] getInst] getBBox]
+    set side [expr {2 * $x > [$box xMin] + [$box xMax] ? 1 : -1}]
+    lappend taps [list [expr {$x + $side * $offset}] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] $pins]
   }
   set tap_y [expr {round([tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 1}]] / double([llength $taps]))}]
   set taps  [lmap tap $taps {lreplace $tap 1 1 $tap_y}]
