@@ -145,6 +145,19 @@ TOP_ROUTE_MAX_MARKERS  ?= 1000000
 TOP_ROUTE_THREADS    ?= 12
 TOP_SPINE_BUFFER     := BUFx8_ASAP7_75t_SL
 
+# ECO on the routed top (make top-eco), as the slice's: hold buffers where
+# FF hold is under 5 ps and SS setup keeps 20 ps, slew drivers sized up
+# against 300 ps, then a new detailed route. The final stage reads the
+# database of TOP_FINAL_FROM: eco, or route where the routed top needs no
+# ECO.
+TOP_ECO_HOLD_MARGIN_PS := 5
+TOP_ECO_HOLD_BUFFER    := BUFx2_ASAP7_75t_SL
+TOP_ECO_MEND_SETUP_PS  := 20
+TOP_ECO_SLEW_TARGET_PS := 300
+TOP_ECO_BRANCH_UM      := 60
+TOP_ECO_CLEAR_ALL      ?= 1
+TOP_FINAL_FROM         ?= eco
+
 TOP_ENV = THREADS=$(TOP_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   SRAM_LEFS="$(SRAM_LEFS)" SS_LIBS="$(SS_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
   DONT_USE="$(DONT_USE)" SET_RC=$(SET_RC) MAKE_TRACKS=$(MAKE_TRACKS) \
@@ -190,7 +203,10 @@ TOP_CTS_SETTINGS   := TOP_TREE TOP_TRUNK_BUFFER TOP_TRUNK_STEP_UM TOP_TRUNK_TAP_
 TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
   TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW TOP_ROUTE_MAX_MARKERS \
   TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_DRT_END_ITER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS
-TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS
+TOP_ECO_SETTINGS   := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_DRT_END_ITER \
+  TOP_ECO_HOLD_MARGIN_PS TOP_ECO_HOLD_BUFFER TOP_ECO_MEND_SETUP_PS TOP_ECO_SLEW_TARGET_PS TOP_ECO_BRANCH_UM \
+  TOP_ECO_CLEAR_ALL RCX_RULES
+TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS TOP_FINAL_FROM
 TOP_FF_MACRO_LIBS  := $(SLICE_VIEWS)/bf_slice_ff.lib $(PLL_VIEWS)/fracn_pll_ff.lib
 TOP_BACKEND_FILES  := flow/top/load.tcl flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
   flow/lib/clock_tree.tcl $(TOP_MACRO_LIBS) $(TOP_FF_MACRO_LIBS) $(TOP_SDC)
@@ -199,7 +215,8 @@ TOP_SLICE_GDS      := $(BUILD)/bf_slice/final.gds
 $(eval $(call stamp_rule,$(TOP_STAMPS)/scan,flow/slice/scan_stitch.tcl $(TOP_BACKEND_FILES),$(TOP_SCAN_SETTINGS),$(TOP_STAMPS)/place))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_BACKEND_FILES),$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/cts))
-$(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/route))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/$(TOP_FINAL_FROM)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -311,17 +328,28 @@ $(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/cts.odb
 	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) ROUTE_MAX_MARKERS=$(TOP_ROUTE_MAX_MARKERS) \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/route.tcl)
 
+$(TOP_OUT)/eco.odb: $(TOP_STAMPS)/eco | $(TOP_OUT)/route.odb
+	$(call top_run,$(TOP_LOGS)/10_eco.log,STAGE_IN=$(TOP_OUT)/route.odb STAGE_OUT=$@ \
+	  REPORT=$(TOP_REPORTS)/eco.rpt ROUTE_WORK=$(TOP_WORK)/eco $(TOP_TREE_ENV) \
+	  SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" DRT_END_ITER=$(TOP_DRT_END_ITER) RCX_RULES=$(RCX_RULES) \
+	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
+	  ECO_MEND_SETUP_PS=$(TOP_ECO_MEND_SETUP_PS) ECO_SLEW_TARGET_PS=$(TOP_ECO_SLEW_TARGET_PS) \
+	  ECO_BRANCH_UM=$(TOP_ECO_BRANCH_UM) ECO_CLEAR_ALL=$(TOP_ECO_CLEAR_ALL) \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/eco.tcl)
+	@grep -E "^eco" $(TOP_REPORTS)/eco.rpt
+
 # The slices' GDS is merged by cell name. The fakeram macros and the PLL
 # have no layout, so they are allowed to stay empty.
 TOP_LYT := $(TOP_WORK)/klayout/bf_top.lyt
 
-$(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/route.odb
-	$(call top_run,$(TOP_LOGS)/10_final.log,STAGE_IN=$(TOP_OUT)/route.odb \
+$(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/$(TOP_FINAL_FROM).odb
+	$(call top_run,$(TOP_LOGS)/11_final.log,STAGE_IN=$(TOP_OUT)/$(TOP_FINAL_FROM).odb \
 	  STAGE_OUT=$(TOP_OUT)/final.odb.new DEF_OUT=$(TOP_OUT)/final.def VERILOG_OUT=$(TOP_OUT)/final.v \
 	  REPORT=$(TOP_REPORTS)/final.rpt ROUTE_WORK=$(TOP_WORK)/route FILL_CELLS="$(FILL_CELLS)" \
 	  RCX_RULES=$(RCX_RULES) $(TOP_TREE_ENV) $(TOP_BACKEND) flow/top/final.tcl)
 	@mkdir -p $(dir $(TOP_LYT))
-	$(call top_run,$(TOP_LOGS)/11_gds.log,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(call top_run,$(TOP_LOGS)/12_gds.log,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_LYT) \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP_OUT) && \
 	  lefs=$$(grep -o '<lef-files>[^<]*' $(TOP_LYT) | sed 's|<lef-files>||') && [ -n "$$lefs" ] && \
@@ -330,9 +358,9 @@ $(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/route.odb
 	  -rd in_def=$(TOP_OUT)/final.def -rd in_files="$(CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file="" \
 	  -rd out_file=$(TOP_OUT)/final.gds -rd tech_file=$(TOP_LYT) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	@grep -iE "^\[ERROR\]|^warning:.*(via|lef|macro)" $(TOP_LOGS)/11_gds.log; status=$$?; \
-	  [ $$status -eq 1 ] || { echo "FAILED: GDS merge, see $(TOP_LOGS)/11_gds.log"; exit 1; }
-	$(call top_run,$(TOP_LOGS)/12_image.log,$(NICE) $(PYTHON) flow/scripts/layout_image.py \
+	@grep -iE "^\[ERROR\]|^warning:.*(via|lef|macro)" $(TOP_LOGS)/12_gds.log; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "FAILED: GDS merge, see $(TOP_LOGS)/12_gds.log"; exit 1; }
+	$(call top_run,$(TOP_LOGS)/13_image.log,$(NICE) $(PYTHON) flow/scripts/layout_image.py \
 	  $(TOP_OUT)/final.def $(TOP_REPORTS)/route.png $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_MACRO_LEFS) && \
 	  test $$(stat -c %s $(TOP_REPORTS)/route.png) -lt $(IMAGE_MAX_BYTES))
 	@mv -f $(TOP_OUT)/final.odb.new $@
@@ -410,12 +438,13 @@ top-power-sources-check:
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-congestion top-image top-clean-stamps
-.PHONY: top-scan top-cts top-route top-final
+.PHONY: top-scan top-cts top-route top-eco top-final
 .PHONY: top-power-sources top-power-sources-check
 
 top-scan: $(TOP_OUT)/scan.odb
 top-cts: $(TOP_OUT)/cts.odb
 top-route: $(TOP_OUT)/route.odb
+top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.odb
 
 top-synth: $(TOP_OUT)/synth.v

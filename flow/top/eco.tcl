@@ -1,0 +1,354 @@
+# ============================================================================
+# eco.tcl : timing and slew ECO on the routed top (make top-eco)
+# ============================================================================
+#
+# The same round as the slice's ECO: extraction, drivers of pins over the
+# slew target sized up, a hold buffer at each endpoint under the margin at
+# FF whose setup at SS covers it, legalisation of the new and changed cells
+# alone, and a new detailed route. ECO_CLEAR_ALL=1 clears every signal wire
+# and routes again from the global route's guides, as the slice's ECO does;
+# 0 clears only the nets of changed cells and keeps the other wires.
+
+source flow/top/load.tcl
+source flow/lib/corners.tcl
+source flow/lib/checks.tcl
+
+set corners {SS FF}
+load_corner_stage $::env(STAGE_IN) $corners
+set block [ord::get_db_block]
+set_top_rc
+
+set report $::env(REPORT)
+set work   $::env(ROUTE_WORK)
+file mkdir [file dirname $report] $work
+
+proc summary {report lines} {
+  set out [open $report a]
+  puts $out $lines
+  close $out
+  puts $lines
+}
+
+close [open $report w]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+proc extract_and_time {work name} {
+  set_top_rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $work/$name.spef
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints $::env(SDC) $::env(SCAN_ENABLE_PORT)
+}
+
+extract_and_time $work eco_in
+summary $report [timing_summary eco_in $corners]
+tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
+summary $report "eco_in   slew and capacitance violators:\n$violators"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# What every instance is before the repair, so that changed ones are found
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Slew: the driver of every net that has a pin over the limit is sized up
+# by one step of its family (x1 to x2 and so on, same
+# function and flavour). repair_design does not serve here: on a routed
+# database it has only wire load models for the nets (EST-0027) and finds
+# nothing to mend.
+set drive_steps {xp33 xp5 xp67 x1 x1p5 x2 x3 x4 x5 x6 x8 x10 x12 x13 x16 x24}
+proc next_master {name steps} {
+  if {![regexp {^(.*?)(xp33|xp5|xp67|x1p5|x\d+)(f?)(_ASAP7_.*)$} $name -> family step fast tail]} {
+    return ""
+  }
+  set index [lsearch -exact $steps $step]
+  if {$index < 0} {
+    return ""
+  }
+  foreach bigger [lrange $steps [expr {$index + 1}] end] {
+    foreach suffix [list $fast "" f] {
+      set master [[ord::get_db] findMaster "$family$bigger$suffix$tail"]
+      if {$master eq "NULL"} {
+        continue
+      }
+      # A pattern that bars the cell in place too (the scan flops, placed
+      # by the scan stage) does not bar its larger sizes
+      set barred 0
+      foreach pattern [env_list DONT_USE] {
+        if {[string match $pattern [$master getName]] && ![string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+# Pins over the slew limit, read from the violator report of the
+# constraints' limits; a line that is neither a header nor a violator
+# stops the stage
+proc slew_violator_drivers {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+# The new route moves slews by a few percent, so drivers are sized against a
+# tighter target than the limit
+set_max_transition $::env(ECO_SLEW_TARGET_PS) [current_design]
+set upsized 0
+foreach inst [slew_violator_drivers] {
+  set from [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    puts "eco: [$inst getName] ($from) is kept from change (clock trunk)"
+    continue
+  }
+  set master [next_master $from $drive_steps]
+  if {$master eq ""} {
+    puts "eco: no larger cell for [$inst getName] ($from)"
+    continue
+  }
+  if {![$inst swapMaster $master]} {
+    error "eco: [$inst getName] does not take [$master getName]"
+  }
+  puts "eco: [$inst getName] $from -> [$master getName]"
+  incr upsized
+}
+summary $report "eco      $upsized slew drivers sized up"
+
+# Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF whose setup slack at
+# SS covers the buffer gets a buffer at its pin. repair_timing -hold stalls
+# on these port registers (RSZ-0064), since their setup slack is too small
+# for its own choice of buffer.
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mend_hold {buffer margin setup_spare} {
+  set count 0
+  # Pins and hold slacks first: a setup query renews the search and frees
+  # the path ends
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+               -slack_max $margin] {
+    lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+  }
+  set pins {}
+  foreach item $ends {
+    lassign $item pin hold
+    set setup [get_property $pin slack_max]
+    if {$setup > $setup_spare} {
+      lappend pins $pin
+    } else {
+      puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps too small for a buffer"
+    }
+  }
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [[$db_pin getInst] getLocation] x y
+    # On a net that forks, a buffer at an endpoint far from the driver leaves
+    # that whole branch on the driver, whose slew then fails
+    # (u_grid_mem.bank_ce[1] in the slice's run r11). There the buffer
+    # stands beside the driver and drives the branch itself. A net with one
+    # load keeps its driver on the long wire (the slice's run r12 lost
+    # 9.8 ps of setup on port paths where a BUFx2 took it over).
+    set net    [$db_pin getNet]
+    set driver [net_driver $net]
+    set loads  [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {$driver ne "NULL" && $loads > 1} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      if {$distance > $::env(ECO_BRANCH_UM)} {
+        puts [format "eco: %s is %.1f um from its driver, buffer placed at the driver" [get_full_name $pin] $distance]
+        set x $driver_x
+        set y $driver_y
+      }
+    }
+    incr count
+    insert_buffer -buffer_cell $buffer -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  }
+  return $count
+}
+
+global_route -start_incremental
+set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS)]
+summary $report "eco      $mended hold buffers at endpoints"
+
+# Only new and changed cells move in legalisation
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || \
+      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells moved by legalisation count as changed too
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || \
+      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+
+# The nets of every changed cell are routed again
+set rerouted 0
+set seen [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set wire [$net getWire]
+    puts "eco: net [$net getName] of [$inst getName]: [expr {$wire eq "NULL" ? "no wire" : "wire destroyed"}]"
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+summary $report "eco      [llength $changed] cells new or changed, $rerouted nets rerouted"
+
+# With nothing to mend, the routed database goes on as it is
+if {[llength $changed] == 0} {
+  summary $report "eco      nothing changed, the routed database is the stage's output"
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  exit
+}
+
+global_connect
+if {[check_supply_pins] + [check_supply_grid] > 0} {
+  error "eco: supplies incomplete"
+}
+
+global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
+
+# On the slice, the detailed router's first pass read 847,000 violations
+# with the old wires in place, so there every signal wire goes and the
+# guides of the last global route lead the new one (ECO_CLEAR_ALL=1).
+set cleared 0
+if {$::env(ECO_CLEAR_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+}
+summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL))"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $work/eco_drc.rpt \
+  -droute_end_iter $::env(DRT_END_ITER) \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# The routed database is written before the extraction below, which drops
+# the router's patches from every wire, and becomes the stage's output once
+# the checks pass
+write_stage $work/eco_detailed.odb
+
+set markers 0
+if {[file exists $work/eco_drc.rpt]} {
+  set in [open $work/eco_drc.rpt]
+  foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $in
+} else {
+  error "eco: the router wrote no violation report"
+}
+summary $report "eco      drc markers $markers"
+if {$markers > 0} {
+  error "eco: $markers DRC markers after detailed routing, see $work/eco_drc.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Timing after the ECO
+# ----------------------------------------------------------------------------
+
+# The design's slew limit is lifted again, so that only Liberty's limits
+# count, as in sign-off.
+extract_and_time $work eco_out
+set_max_transition 1e6 [current_design]
+summary $report [timing_summary eco_out $corners]
+summary $report [design_area_line eco_out]
+tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
+summary $report "eco_out  slew and capacitance violators:\n$violators"
+
+file copy -force $work/eco_detailed.odb $::env(STAGE_OUT)
