@@ -267,6 +267,14 @@ module bf_top_tb;
   longint      pass_cycles_max = 0;
   int          pass_reads      = 0;
 
+  // Last case read, so that a run that repeats a case reads its files once
+  string       kept_name = "";
+  command_t    kept_lyr [$];
+  command_t    kept_wgt [$];
+  command_t    kept_end [$];
+  logic [48:0] kept_expect [LANES_OUT][$];
+  int          kept_symbols;
+
   // Bench-made streams
   logic [15:0] model_gain [8];
   logic [11:0] probe_i [8][162][12];
@@ -567,6 +575,20 @@ module bf_top_tb;
       return 1'b1;
     endfunction
 
+    // Sample lines make up most of a case. A line in the generator's own
+    // layout (L 3 0123456789ab 0) is read by position, in under half the time
+    // that $sscanf takes, and any other line goes through $sscanf.
+    static function automatic bit sample_line(input string line);
+      byte character;
+      if (line.len() != 18 && !(line.len() == 19 && line.getc(18) == "\n")) return 1'b0;
+      if (line.getc(1) != " " || line.getc(3) != " " || line.getc(16) != " ") return 1'b0;
+      for (int index = 4; index < 16; index++) begin
+        character = line.getc(index);
+        if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f"))) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     static task automatic read_case_file(input string file_name, input int which);
       int          file;
       string       path;
@@ -619,7 +641,14 @@ module bf_top_tb;
             ok = fields == 3 && a <= 255;
           end
           "L": begin
-            fields = $sscanf(line, "L %d %h %h", a, b, c);
+            if (sample_line(line)) begin
+              a      = 64'(line.getc(2) - "0");
+              b      = {16'd0, 24'(line.substr(4, 9).atohex()), 24'(line.substr(10, 15).atohex())};
+              c      = 64'(line.getc(17) - "0");
+              fields = 3;
+            end else begin
+              fields = $sscanf(line, "L %d %h %h", a, b, c);
+            end
             ok = which == 2 && fields == 3 && a < LANES_OUT && c <= 1;
           end
           "S": begin
@@ -651,16 +680,33 @@ module bf_top_tb;
 
     static task automatic load_case(input string name);
       case_name = name;
+      marker_passed.delete();
+      if (expected_left() != 0) fail("samples of an earlier step still expected");
+
+      if (name == kept_name) begin
+        lyr_commands = kept_lyr;
+        wgt_commands = kept_wgt;
+        end_commands = kept_end;
+        case_symbols = kept_symbols;
+        for (int lane = 0; lane < LANES_OUT; lane++) lane_expect[lane] = kept_expect[lane];
+        return;
+      end
+
       lyr_commands.delete();
       wgt_commands.delete();
       end_commands.delete();
-      marker_passed.delete();
       case_symbols = -1;
-      if (expected_left() != 0) fail("samples of an earlier step still expected");
       read_case_file("lyr.txt", 0);
       read_case_file("wgt.txt", 1);
       read_case_file("expect.txt", 2);
       if (case_symbols < 0) fail({"case ", name, " gives no symbol count"});
+
+      kept_name    = name;
+      kept_lyr     = lyr_commands;
+      kept_wgt     = wgt_commands;
+      kept_end     = end_commands;
+      kept_symbols = case_symbols;
+      for (int lane = 0; lane < LANES_OUT; lane++) kept_expect[lane] = lane_expect[lane];
     endtask
 
     static task automatic wait_passes();
