@@ -40,6 +40,9 @@ module bf_top_tb;
   // One lane held while the others run, far longer than its buffers last
   localparam int  LANE_HOLD_CYCLES  = 2000;
 
+  // A paced lane takes a sample in every third cycle
+  localparam int  LANE_PACE_CYCLES  = 3;
+
   // Core cycles for the status mirror to follow the core
   localparam int  MIRROR_CYCLES     = 600;
 
@@ -228,6 +231,7 @@ module bf_top_tb;
   int          lane_ready_mode = 0;
   int          lane_stall [LANES_OUT];
   logic [7:0]  lane_held = '0;
+  logic [7:0]  lane_paced = '0;
   bit          hold_exempt = 1'b0;
   bit          lane_free   = 1'b0;
 
@@ -523,7 +527,7 @@ module bf_top_tb;
         end else if (lane_ready_mode == 2) begin
           ready[lane] = 1'b0;
         end else if (lane_ready_mode == 3) begin
-          ready[lane] = !lane_held[lane];
+          ready[lane] = !lane_held[lane] && (!lane_paced[lane] || core_cycle % LANE_PACE_CYCLES == 0);
         end else if (lane_stall[lane] > 0) begin
           lane_stall[lane]--;
           ready[lane] = 1'b0;
@@ -1146,6 +1150,10 @@ module bf_top_tb;
     // so the next set's groups are timed from the subcarriers that lane 4 has
     // sent. Lane 0 is held while groups 4 to 12 are sent, so that slice 0
     // takes group 8 at once while slice 4's writes wait for its compute reads.
+    // Lane 4 is paced meanwhile. Its MAC then stalls so that the free cycles
+    // between the weight reads often miss slice 4's word writes, and its
+    // buffer falls behind a stream of one beat a cycle. The top must stop at
+    // slice 4's credits, or the set loses beats and never completes.
     static task automatic run_bank_sharing(input int slot);
       int     slice3_prbs [$];
       int     slice4_prbs [$];
@@ -1193,12 +1201,14 @@ module bf_top_tb;
         begin
           send_identity_beats(slot + 1, 2, 0, 4 * 256);
           while (lane_taken[4] - lane4_start < 32 * 191) @(negedge west_clk);
-          lane_held[0] = 1'b1;
+          lane_held[0]  = 1'b1;
+          lane_paced[4] = 1'b1;
           send_identity_beats(slot + 1, 2, 4 * 256, 12 * 256);
           $display("%s: groups 4 and 12 of the next set sent from subcarriers 191 and %0d of lane 4", phase,
                    (lane_taken[4] - lane4_start) / 32);
           send_identity_beats(slot + 1, 2, 12 * 256, 13 * 256);
-          lane_held[0] = 1'b0;
+          lane_held[0]  = 1'b0;
+          lane_paced[4] = 1'b0;
           send_identity_beats(slot + 1, 2, 13 * 256, SET_BEATS);
         end
       join
