@@ -391,14 +391,16 @@ The cases are listed in the following table.
        which adds lane beats after the last expected sample. Run m05 examined the first
        and found no legal stimulus for it in the bench's own runs.
      - medium
-     - Made (runs m07 and m08). Long stalls on one slice's lanes, a set
-       resumed after a core reset, a drain period with idle lanes at the
-       end, and the symbol latency judged. The latency check catches the
-       mutant that the ready registers added; no stimulus reached the
-       five others.
+     - Made (runs m07, m08 and m10). Long stalls on one slice's lanes, a
+       set resumed after a core reset, a drain period with idle lanes at
+       the end, the symbol latency judged, and lane 4 paced to a sample
+       every third cycle while slice 4 takes its weights. The latency check
+       catches the mutant that the ready registers added, and the paced
+       lane the credit count read from slice 0. The four other survivors
+       change no output in any run.
      - Sign-off mutants at 26 of 30 or better, or the survivors listed
-       with the stimulus tried. Run m08: 25 of 30 over all modules, 16 of
-       20 in the control draw. Open, pending row ``bf_top:mutants``.
+       with the stimulus tried. Run m10: 26 of 30 over all modules, 16 of
+       20 in the control draw.
    * - F11
      - The slice's clock pin lies where ``clk`` sorts among the input
        names, not at the root of the slice's tree. In the abstract of run

@@ -401,9 +401,10 @@ Run                          Content                                           F
                              held until 2,000 core cycles after A's last
                              beat, and the next set's groups 4 to 12 are
                              sent once lane 4 has sent 191 subcarriers of
-                             A, with lane 0 held meanwhile. B is checked
-                             whole, and symbol C of the next slot up to
-                             subcarrier 96 of lane 4, then cut.
+                             A, with lane 0 held and lane 4 paced to a
+                             sample every third cycle meanwhile. B is
+                             checked whole, and symbol C of the next slot
+                             up to subcarrier 96 of lane 4, then cut.
 ===========================  ================================================  ========
 
 3.5 Figures
@@ -523,35 +524,45 @@ weight writes are therefore timed at the port rather than from A's last
 beat. Lane 0 is held while groups 4 to 12 are sent, so that slice 0 takes
 group 8 at once while the writes of slice 4 wait for its compute reads.
 The holds are the long stall of one slice's lane that case F10 of the
-Bananaquit-BF design review asks for. The samples of the run are checked
-by the comparison of section 3.1, and the holds add no check of their own.
+Bananaquit-BF design review asks for.
+
+While groups 4 to 12 are sent, lane 4 takes a sample only in every third
+core cycle. Slice 4's compute then stalls at the end of its antennas, so
+the free cycles between its weight reads move against the word writes of
+its buffer again and again, and the buffer falls behind a stream of one
+beat a cycle (25 cycles in which its head waits, over groups 4 and 12,
+against 2 with the lane always ready, run m10). The top must stop sending
+to slice 4 when its eight credits are out, or beats are lost and the set
+never completes. The samples of the run are checked by the comparison of
+section 3.1, and the holds and the pacing add no check of their own.
 
 3.9 Results on the RTL
 ----------------------
 
-In run m08, ``signoff run signoff/bf_top.toml --only lock,design,bench
--j 3`` passed with the eleven runs of ``design.json``, built by Verilator
-5.046 on a shared 15-core machine at a load average of about 15. The
-sign-off command measured 39.6 s of simulation for all runs together,
-against its 40 s (29.3 s at a load of about 7 before the drain and the
-holds were added). The times depend on the load of the machine, so the
-margin is small. The runs gave the results in the following table.
+In run m10, ``signoff run signoff/bf_top.toml --only design,bench -j 4``
+passed five times with the eleven runs of ``design.json``, built by
+Verilator 5.046 on a shared 15-core machine at a load average of 9 to 12.
+The sign-off command measured 28.8 to 36.3 s of simulation for all runs
+together, against its 40 s, and 35.7 s in the run's whole check at a load
+of about 13 (41.6 s for the bench before run m10 at a load of about 7).
+The times follow the load of the machine more than the bench, so the
+table gives each run's least CPU time over the five checks.
 
 ==========================  ==============  ==========  ===================
 Run                         Simulated (us)  CPU (s)     Result
 ==========================  ==============  ==========  ===================
-``workload``                109.9           6.0         pass
-``slot_gain``               80.9            3.8         pass
-``sparse``                  84.8            4.3         pass
-``backpressure +seed=1``    47.8            2.5         pass
-``set_order``               61.0            2.2         pass
-``slot_number``             88.5            4.0         pass
-``core_reset``              141.9           6.0         pass
-``cfg_reset``               68.2            2.9         pass
-``reset_min +seed=2``       125.2           4.1         pass
+``workload``                109.9           3.9         pass
+``slot_gain``               80.9            2.7         pass
+``sparse``                  84.8            2.8         pass
+``backpressure +seed=1``    47.8            1.4         pass
+``set_order``               61.0            2.0         pass
+``slot_number``             88.5            2.8         pass
+``core_reset``              141.9           4.1         pass
+``cfg_reset``               68.2            1.9         pass
+``reset_min +seed=2``       125.2           3.6         pass
 ``registers``               31.9            0.8         pass
-``bank_sharing``            69.8            2.9         pass
-Total                       909.9           39.6
+``bank_sharing``            69.8            2.1         pass
+Total                       909.9           28.2
 ==========================  ==============  ==========  ===================
 
 The workload run printed the following figures. The subcarrier time and
@@ -622,8 +633,8 @@ run failed at core cycle 2 with a random lane sample.
 3.12 Mutants and coverage
 -------------------------
 
-With the bench alone, coverage of the RTL reached 99.61% of lines (1,265
-of 1,270) and 96.83% of branches (519 of 536) in run m08.
+With the bench alone, coverage of the RTL reached 99.45% of lines (1,273
+of 1,280) and 96.69% of branches (526 of 544) in run m10.
 
 Mutants that a proof showed to be equivalent, or that were set aside by
 the sign-off command's rules, are replaced in the draw and do not count.
@@ -632,8 +643,8 @@ The two draws gave the results in the following table.
 ==============================  ==========  ========  =====  ========  ======
 Level and draw                  Run         Caught    Bar    Percent   Result
 ==============================  ==========  ========  =====  ========  ======
-``bf_top``, all modules         m08         25 of 30  85%    83.3%     open
-``bf_top``, control logic       m08         16 of 20  70%    80.0%     pass
+``bf_top``, all modules         m10         26 of 30  85%    86.7%     pass
+``bf_top``, control logic       m10         16 of 20  70%    80.0%     pass
 ``bf_slice``, all modules       present     26 of 30  85%    86.7%     pass
 ``bf_slice``, control logic     present     15 of 20  70%    75.0%     pass
 ==============================  ==========  ========  =====  ========  ======
@@ -641,7 +652,10 @@ Level and draw                  Run         Caught    Bar    Percent   Result
 Top mutant 22 lets a ``tlast`` beat into ``lyr_in`` before the previous
 symbol has been computed. Every sample is still right and only the
 latency grows (37,258 cycles in the workload), so it survived until the
-workload run judged the latency (run m08).
+workload run judged the latency (run m08). Top mutant 13 computes slice
+4's weight credits from slice 0's count, so the top never stops for slice
+4. It survived until lane 4 was paced in ``bank_sharing`` (section 3.8),
+which lets slice 4's buffer fall behind until beats are lost (run m10).
 
 The slice's draw was run on the present bench with
 ``signoff run signoff/bf_slice.toml --only lock,design,bench,mutants -j 3``
@@ -660,15 +674,6 @@ top 11                  slice 1 weight bank 0 enable held   the gearbox takes re
                         on                                  reads, and the word it takes at cycle 85 of
                                                             a subcarrier is shifted out unused, so only
                                                             power changes
-top 13                  slice 4 weight credits counted      with three lanes a compute read leaves the
-                        from those of slice 0               bank free at least one cycle in four, so a
-                                                            word write waits at most three cycles and
-                                                            slice 4 falls at most one cycle behind a
-                                                            group sent at one weight a cycle. No energy
-                                                            stream runs while a set loads, and slice 4
-                                                            gets no group within 1,024 beats of its
-                                                            last, so its buffer never holds more than
-                                                            a few entries
 top 30                  slice 7 ``set_open`` reset value    the top forwards no weight beat to a slice
                                                             before a set start
 top 31                  slice 3 ``square_last`` inverted    ``set_done`` rises about 7 cycles early.
@@ -711,11 +716,12 @@ its three-lane build, and none was shown by a proof. For survivors 21,
 stall condition added to a copy of ``wgt_wr``, and ``wgt_wr`` never
 stalled in any of them.
 
-Top survivors 13 and 31 were checked the same way in run m04. A copy of
-the RTL carried each mutant under a plusarg, with displays of the weight
-buffer's fill and of the set completion times. Over the eleven runs,
-slice 4's weight buffer held at most two entries with mutant 13, as
-without it. In the workload run, slice 3's ``set_done`` rose 1,598 ns
-before the top took the set's last beat and 1,633 ns before the passes
-started. Mutant 31 moved that edge about 7 cycles earlier and changed
-nothing else that the top sees.
+Top survivor 31 was checked the same way in run m04. A copy of the RTL
+carried the mutant under a plusarg, with displays of the set completion
+times. In the workload run, slice 3's ``set_done`` rose 1,598 ns before
+the top took the set's last beat and 1,633 ns before the passes started.
+Mutant 31 moved that edge about 7 cycles earlier and changed nothing else
+that the top sees. In run m10 each of the top's survivors 0, 11, 30 and
+31 was written into a copy of the RTL, and the outputs of ``bf_top`` were
+equal to the unchanged RTL's in every core cycle of the eleven runs (on
+the bench before lane 4 was paced).

@@ -51,6 +51,7 @@ t18     top      clock tree        -122.4    --          +14.8        --        
 t19     top      clock tree        -172.8    -4.21       +12.6        --        --       8,601
 t20     top      global route      -394.2    -30.8       -251.9       0         --       --
 t21     top      clock tree        -169.6    -3.55       +14.9        --        --       8,543
+m10     top      bench, mutants    --        --          --           --        --       --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -99,6 +100,13 @@ ports: long holds of one slice's lane, the rest of a set cut by
 Run m08 makes the workload run fail on a symbol latency above the
 specification's bound, which catches mutant 22 of the top's draw. The
 draws stand at 25 of 30 and 16 of 20 (``runs/m08_latency_check.rst``).
+Run m10 compares the outputs of each survivor of the top's draw over all
+modules with the RTL's in every cycle of the eleven runs. Mutant 13, a
+slice 4 credit count taken from slice 0's, showed in one cycle of
+``wgt_tready``, and lane 4 paced to a sample every third cycle in
+``bank_sharing`` now makes it lose weight beats, so the draw stands at 26
+of 30. The other four change no output. The bench reads each case's files
+once a run (``runs/m10_mutant_tests.rst``).
 
 Run t16 checks the routed top of t15 with the project's PLL ring check,
 which fails on one PLL pin net out of its corridor through the west side
