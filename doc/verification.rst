@@ -541,10 +541,11 @@ section 3.1, and the holds and the pacing add no check of their own.
 
 In run m10, ``signoff run signoff/bf_top.toml --only design,bench -j 4``
 passed five times with the eleven runs of ``design.json``, built by
-Verilator 5.046 on a shared 15-core machine at a load average of 9 to 12.
-The sign-off command measured 28.8 to 36.3 s of simulation for all runs
-together, against its 40 s, and 35.7 s in the run's whole check at a load
-of about 13 (41.6 s for the bench before run m10 at a load of about 7).
+Verilator 5.046 on a shared 15-core machine at a load average of 9 to
+12.5. The sign-off command measured 28.8 to 36.3 s of simulation for all
+runs together, against its 40 s, and 35.7 s in the run's whole check at a
+load of about 12 (41.6 s for the bench before run m10 at a load of 4 to
+7).
 The times follow the load of the machine more than the bench, so the
 table gives each run's least CPU time over the five checks.
 

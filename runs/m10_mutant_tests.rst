@@ -208,9 +208,9 @@ caught, 2 others proved equivalent, 1 set aside), with mutant 13 failing
 
 The bench figure (``rtl_simulation_s``, the CPU time of the eleven runs
 added up) follows the machine's load more than the bench: 41.6 s before at
-a load average of about 7, and 35.7 s after at about 13. Five bench checks
+a load average of 4 to 7, and 35.7 s after at about 12. Five bench checks
 of the bench before this run and five of this bench, run in turn at a load
-average of 9 to 12, gave 30.5 to 35.4 s and 28.8 to 36.3 s. The least time
+average of 9 to 12.5, gave 30.5 to 35.4 s and 28.8 to 36.3 s. The least time
 of each run over its five checks adds up to 29.9 s before and 28.2 s
 after. The results before and after are given in the following table.
 
