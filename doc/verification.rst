@@ -724,5 +724,4 @@ the top took the set's last beat and 1,633 ns before the passes started.
 Mutant 31 moved that edge about 7 cycles earlier and changed nothing else
 that the top sees. In run m10 each of the top's survivors 0, 11, 30 and
 31 was written into a copy of the RTL, and the outputs of ``bf_top`` were
-equal to the unchanged RTL's in every core cycle of the eleven runs (on
-the bench before lane 4 was paced).
+equal to the unchanged RTL's in every core cycle of the eleven runs.

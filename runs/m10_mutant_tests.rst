@@ -88,9 +88,10 @@ each falling edge of ``west_clk`` (all ``laneN_tvalid``, ``laneN_tlast``
 and ``laneN_tdata``, ``lyr_tready``, ``wgt_tready``, ``reg_ack`` and
 ``reg_rdata``) and printed it every 5,000 core cycles. Each mutant was
 written into the RTL for the one instance that the draw names, selected by
-the tied ``slice_id``. This comparison used the bench before the paced
-lane. The results and the reason that no check at the ports sees the four
-mutants are given in the following table.
+the tied ``slice_id``. The comparison was made with the bench before the
+paced lane and again with the bench of this run, and gave the same result
+for these four mutants both times. The results and the reason that no
+check at the ports sees them are given in the following table.
 
 ===  ==============================  ============  ===================================
 No.  Mutant                          Outputs       Reason
