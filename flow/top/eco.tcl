@@ -174,13 +174,17 @@ proc net_driver {net} {
   return NULL
 }
 
-proc mend_hold {buffer margin setup_spare} {
+proc mend_hold {buffer margin setup_spare prefix {only {}}} {
   set count 0
+  set mended {}
   # Pins and hold slacks first: a setup query renews the search and frees
   # the path ends
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                -slack_max $margin] {
+    if {[llength $only] && [lsearch -exact $only [get_full_name [$end pin]]] < 0} {
+      continue
+    }
     lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
   set pins {}
@@ -215,16 +219,26 @@ proc mend_hold {buffer margin setup_spare} {
       }
     }
     incr count
+    lappend mended [get_full_name $pin]
     insert_buffer -buffer_cell $buffer -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
   }
-  return $count
+  return $mended
 }
 
 global_route -start_incremental
-set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS)]
-summary $report "eco      $mended hold buffers at endpoints"
+set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
+summary $report "eco      [llength $mended] hold buffers at endpoints"
+
+# A buffer at the pin sharpens the slew at D and so raises the flop's hold
+# time, which can cost more than the buffer adds (slice_id_q[0] of the
+# slice's run r14: hold time -3.6 ps before, +6.7 ps after, slack from
+# +3.1 to -2.1 ps at FF). The mended endpoints are timed again on
+# placement estimates, and each still under the margin gets a second one.
+estimate_parasitics -placement
+set again [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold_second $mended]
+summary $report "eco      [llength $again] second hold buffers at endpoints still under the margin"
 
 # Only new and changed cells move in legalisation
 set changed {}

@@ -229,15 +229,31 @@ pin_access
 # congestion iterations that ended with overflow dropped the rule of one
 # net (GRT-0273) and began again, and a trial route of the top was still in
 # global routing after 75 minutes.
+#
+# The branches from the taps to the slice clock pins lose the rule too. They
+# run 100 um along a 12 um channel into the band of slice pins, and with the
+# rule kept there the global route of run t22 had not converged after 50
+# iterations (with it taken off, 18).
 set ndr_nets 0
+set branch_nets 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ([$rule getName] ne "clock_trunk" || $::env(ROUTE_MAX_OVERFLOW) > 0)} {
+  if {$rule eq "NULL"} {
+    continue
+  }
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set branch 1
+    }
+  }
+  if {[$rule getName] ne "clock_trunk" || $::env(ROUTE_MAX_OVERFLOW) > 0 || $branch} {
     $net setNonDefaultRule NULL
     incr ndr_nets
+    incr branch_nets $branch
   }
 }
-puts "route: non-default rules taken off $ndr_nets clock nets"
+puts "route: non-default rules taken off $ndr_nets clock nets, $branch_nets of them branches to slice pins"
 
 # Congestion is allowed here only so that its size can be reported;
 # overflow above ROUTE_MAX_OVERFLOW (0 in the flow) stops the stage before
