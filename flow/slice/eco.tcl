@@ -177,12 +177,13 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
     lassign $item pin hold
     set setup [get_property $pin slack_max]
     if {$setup > $setup_spare} {
-      lappend pins $pin
+      lappend pins [list $pin $setup]
     } else {
       puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps too small for a buffer"
     }
   }
-  foreach pin $pins {
+  foreach item $pins {
+    lassign $item pin setup
     set db_pin [sta::sta_to_db_pin $pin]
     lassign [[$db_pin getInst] getLocation] x y
     # On a net that forks, a buffer at an endpoint far from the driver leaves
@@ -191,21 +192,34 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
     # driver and drives the branch itself. A net with one load keeps its
     # driver on the long wire (run r12 lost 9.8 ps of setup on port paths
     # where a BUFx2 took it over).
+    #
+    # A buffer at the pin also sharpens the slew at D and so raises the
+    # flop's hold time, which can cost more than the buffer adds
+    # (slice_id_q[0] in the slice's run r14: hold time from -3.6 to +6.7 ps,
+    # slack from +3.1 to -2.1 ps at FF). On a net with one load whose setup
+    # keeps ECO_DRIVER_SETUP_PS, a buffer of the driver's strength
+    # (ECO_DRIVER_BUFFER) stands at the driver instead and drives the wire,
+    # so that D keeps its edge.
     set net    [$db_pin getNet]
     set driver [net_driver $net]
     set loads  [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
-    if {$driver ne "NULL" && $loads > 1} {
+    set cell   $buffer
+    if {$driver ne "NULL" && ($loads > 1 || $setup > $::env(ECO_DRIVER_SETUP_PS))} {
       lassign [[$driver getInst] getLocation] driver_x driver_y
       set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
       if {$distance > $::env(ECO_BRANCH_UM)} {
-        puts [format "eco: %s is %.1f um from its driver, buffer placed at the driver" [get_full_name $pin] $distance]
+        if {$loads == 1} {
+          set cell $::env(ECO_DRIVER_BUFFER)
+        }
+        puts [format "eco: %s is %.1f um from its driver (%d loads, setup %.1f ps), %s placed at the driver" \
+          [get_full_name $pin] $distance $loads $setup $cell]
         set x $driver_x
         set y $driver_y
       }
     }
     incr count
     lappend mended [get_full_name $pin]
-    insert_buffer -buffer_cell $buffer -load_pins $pin \
+    insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
   }
@@ -215,16 +229,6 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
 global_route -start_incremental
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
 summary $report "eco      [llength $mended] hold buffers at endpoints"
-
-# A buffer at the pin sharpens the slew at D and so raises the flop's hold
-# time, which can cost more than the buffer adds (slice_id_q[0] of the
-# slice's run r14: hold time -3.6 ps before, +6.7 ps after, slack from
-# +3.1 to -2.1 ps at FF). The mended endpoints are timed again on
-# placement estimates, and each still under the margin gets a second one.
-set_placement_rc
-estimate_parasitics -placement
-set again [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold_second $mended]
-summary $report "eco      [llength $again] second hold buffers at endpoints still under the margin"
 
 # Only new and changed cells move in legalisation
 set changed {}
