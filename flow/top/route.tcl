@@ -298,9 +298,10 @@ set congestion_flag [expr {$overflow > 0 ? "-allow_congestion" : ""}]
 # routes left its worst endpoint at -333.7 ps after 900 passes (the enable
 # of a lane stage's clock gate behind an input port). The RTL no longer
 # lets a port reach a clock gate enable (run m06), so the flow repairs
-# setup and hold here again. Setup repair is bounded in passes, since on a
-# path that it cannot mend it went on for over 1,000 passes with the worst
-# slack unchanged (runs t21 and t22).
+# setup and hold here again. Setup repair is bounded in iterations, since
+# on a path that it cannot mend it went on for over 2,000 iterations with
+# the worst slack unchanged (runs t21 and t22; -max_passes does not bound
+# them).
 set repair $::env(GRT_REPAIR)
 if {$repair ni {none design full}} {
   error "route: GRT_REPAIR is none, design or full, not $repair"
@@ -327,7 +328,7 @@ if {$repair ne "none"} {
   if {$repair eq "full"} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning \
-      -max_passes $::env(GRT_SETUP_PASSES) -verbose
+      -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
     repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
     global_route -start_incremental
     detailed_placement
