@@ -298,10 +298,10 @@ set congestion_flag [expr {$overflow > 0 ? "-allow_congestion" : ""}]
 # routes left its worst endpoint at -333.7 ps after 900 passes (the enable
 # of a lane stage's clock gate behind an input port). The RTL no longer
 # lets a port reach a clock gate enable (run m06), so the flow repairs
-# setup and hold here again. Setup repair is bounded in iterations, since
-# on a path that it cannot mend it went on for over 2,000 iterations with
-# the worst slack unchanged (runs t21 and t22; -max_passes does not bound
-# them).
+# setup and hold here again. Both repairs are bounded in iterations, since
+# on a path that they cannot mend they went on for over 1,000 iterations
+# with the worst slack unchanged (runs t21 and t22; -max_passes does not
+# bound them).
 set repair $::env(GRT_REPAIR)
 if {$repair ni {none design full}} {
   error "route: GRT_REPAIR is none, design or full, not $repair"
@@ -329,7 +329,8 @@ if {$repair ne "none"} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_gate_cloning \
       -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
-    repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) -verbose
+    repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN_PS) \
+      -max_iterations $::env(GRT_HOLD_ITERATIONS) -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_timing.rpt
