@@ -236,11 +236,15 @@ The cases are listed in the following table.
        (run t18); the clock nets are now held to M6 and M7, the route
        stage reads the insertion on the global routes, and the tree stage
        stops on a failed budget unless a trial lifts it. Stage spacing
-       from the extraction waits for a routed top.
+       from the extraction waits for a routed top. The branches from the
+       taps to the slice pins now route without the trunk's rule, which
+       had kept run t22's global route from converging.
      - The tree stage's estimate within about 10% of the final extraction
        at the slice pins, and the project's clock insertion script. Run
        t20: 426 to 433 ps estimated, 454 to 464 ps on the global routes
-       (7%); run t15: 608 to 635 ps extracted. Open, pending rows
+       (7%); run t22: 393 to 404 ps estimated, 431 to 460 ps on the
+       global routes (14%, the branches at single width); run t15: 608 to
+       635 ps extracted. Open, pending rows
        ``bf_top:clocks`` and ``clock_insertion``.
    * - F2
      - The top's flops spread from 563 to 945 ps in the tree stage and
@@ -278,6 +282,8 @@ The cases are listed in the following table.
        the flat timing check reports each forwarded clock against the
        port registers' mean and fails beyond 47 ps. The slice's hold
        budgets still take 0 outside, to be set from the next routed top.
+       The top has an ECO stage on its routed database (``make top-eco``),
+       not yet run on a routed top.
      - Sign-off clocks (port skew), the flat timing through the slice
        pins at FF, and the forwarded clocks against the port registers'
        mean. Tree stage of t21: 616 port registers at 630 to 683 ps
@@ -297,12 +303,18 @@ The cases are listed in the following table.
        on D, ``lyr_tready`` and ``wgt_tready`` leave flops, and the tlast
        beat is still refused at the pin while a symbol computes, one beat
        in two cycles meanwhile. The PLL settings' gate in the register
-       port opens on its own flops too.
+       port opens on its own flops too. The 16-bit slot status counters,
+       whose increment was the top's worst path on the global routes of
+       run t21 (-180.3 ps), count in two bytes behind a registered carry
+       flag (run m09).
      - ``scripts/checks/port_paths.py`` on the synthesised netlist: no
        input to an output port or a gate enable (the old RTL: 1 and 32
-       paths). Workload figures unchanged (22,744 cycles, 86 a
-       subcarrier, 165 a pass, run m08). Sign-off slack waits for a
-       routed top, pending row ``bf_top:slack``.
+       paths), now in the own checks with a planted fault. Workload
+       figures unchanged (22,744 cycles, 86 a subcarrier, 165 a pass,
+       runs m08 and m09). The counters' proof (``make
+       check-status-count``) passes and fails on its planted fault. The
+       slot counter is gone from the worst paths of run t22. Sign-off
+       slack waits for a routed top, pending row ``bf_top:slack``.
    * - F5
      - The top flow reads the functional SDC alone at every stage, so hold
        in shift mode is never repaired: -576 ps flat at SS (run t15).
@@ -359,13 +371,16 @@ The cases are listed in the following table.
        stock strategy and is signed off with every M6 strap fed ideally.
        VSS has fewer feed points than VDD.
      - high
-     - Made in the flow, not yet run (run p01). The split puts two thirds
+     - Made in the flow (run p01), in the slice of run r14 and in the
+       floorplan and global route of the top of run t22. The split puts two thirds
        of the drop along the slices' M6 pin straps and 0.9 mV in the via
        stacks. The slice's straps carry pin shapes where the top lands,
        M8 straps stand over the slices, M9 follows the slice's landing
        pitch, VDD and VSS pads share columns, and the slice is signed off
        at its 663 landings a net.
-     - Sign-off ir at both levels. Run r13: passes at its landings. Run
+     - Sign-off ir at both levels. Run r14: 0.66% on VDD and 0.74% on
+       VSS with the slice fed at its 663 landings a net, passes. Run r13:
+       passes at its landings. Run
        p01's estimate: 0.84% and 0.86% at the top. Run t15: 2.25% and
        3.06%. Open, pending row ``bf_top:ir``.
    * - F9
@@ -408,8 +423,13 @@ The cases are listed in the following table.
        mid-height. The slice's tree reaches its flops at 262 to 294 ps
        against 225 ps.
      - medium
-     - Not made yet: it needs a new slice. It limits the top's insertion
-       budget (runs t18 to t20).
-     - The project's clock insertion script at both levels. Runs r11 and
+     - Made (run r14). The clock pin stands on the east face, the one
+       nearer the PLL, at mid-height amid the outputs, and the top's taps
+       stand outside that face. The farthest tap moved one slice nearer
+       the PLL. The slice's own tree is unchanged, since the pin's side
+       does not change the distance to its farthest flop.
+     - The project's clock insertion script at both levels. Tree stage of
+       run t22: slice pins at 393 to 404 ps (t21: 426 to 433 ps), still
+       over 370 ps; inside the slice 222 to 288 ps (r14). Runs r11 and
        t15: 262.4 ps in the slice's sign-off, 293.7 to 294.3 ps flat.
        Open, pending row ``clock_insertion``.

@@ -52,6 +52,9 @@ t19     top      clock tree        -172.8    -4.21       +12.6        --        
 t20     top      global route      -394.2    -30.8       -251.9       0         --       --
 t21     top      clock tree        -169.6    -3.55       +14.9        --        --       8,543
 m10     top      bench, mutants    --        --          --           --        --       --
+m09     top      bench, mutants    --        --          --           --        --       --
+r14     slice    ECO route, GDS    +1.3      0.0         -0.8         --        0        7,600
+t22     top      global route      -299.5    -36.4       -43.2        0         --       --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -139,3 +142,13 @@ try the top's trees at the tree stage on t15's scan database, and t20 and
 t21 build the top on the current RTL and trees to the global route
 (``runs/t18_top_clock_trees.rst``, ``runs/t20_top_route.rst``). The hold
 column of t20 is read on the global routes before their repair.
+
+Run m09 splits the slot status counters into two bytes behind a
+registered carry flag and proves them equal to plain counters
+(``runs/m09_status_counters.rst``). Run r14 builds the slice again with
+its clock pin on the east face and power pins at the top's landings; its
+hold column is sign-off's, after the fourth ECO variant, and its setup
+column the ECO's own extraction (``runs/r14_slice_clock_pin.rst``). Run
+t22 builds the top on m09's RTL, r14's views from its tree database and
+the new power grid; its figures are those of the global route before
+repair (``runs/t22_top_route.rst``).
