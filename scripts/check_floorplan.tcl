@@ -166,7 +166,10 @@ foreach bterm [$block getBTerms] {
   }
   set box [[lindex $pins 0] getBBox]
   set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "other"}]
-  set want [expr {[$bterm getIoType] eq "INPUT" ? "west" : "east"}]
+  set want [expr {[$bterm getIoType] eq "INPUT" && [$bterm getName] ne $::env(CLOCK_PORT) ? "west" : "east"}]
+  if {[$bterm getName] eq $::env(CLOCK_PORT)} {
+    set clock_offset [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
+  }
   if {$side ne $want} {
     puts "  [$bterm getName] ([$bterm getIoType]) is on the $side edge"
     incr wrong
@@ -175,8 +178,12 @@ foreach bterm [$block getBTerms] {
   set high [expr {max($high, [$box yMax])}]
 }
 set centre_offset [expr {abs(($low + $high) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
-if {$wrong > 0} {
-  fail "$wrong pins off their side (inputs west, outputs east)"
+if {![info exists clock_offset]} {
+  fail "no pin for the clock port $::env(CLOCK_PORT)"
+} elseif {[um $clock_offset] > 2.0} {
+  fail [format "clock pin %.2f um off mid-height" [um $clock_offset]]
+} elseif {$wrong > 0} {
+  fail "$wrong pins off their side (inputs west, outputs and the clock pin east)"
 } elseif {[um $centre_offset] > 2.0} {
   fail [format "pins are centred %.2f um off mid-height" [um $centre_offset]]
 } else {

@@ -34,10 +34,20 @@ Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r14 and its whole sign-off
 run, the top's last routed layout is still run t15, and run t22 builds
 the top on the current RTL, flow and slice to the route stage. The
-testbench figures are from runs m09 and m10. SLICE_STATUS_LINE
+testbench figures are from runs m09 and m10. The slice of r14 was built
+with the flow of commit bb3cded to its detailed route and of 8cb4e2c for
+its ECO and views; the top of t22 with that of f7e7e73 to its tree stage
+and of 8ca5c99 for its route stage.
 
 Closed:
-SLICE_CLOSED_ITEM
+- the slice (run r14), rebuilt with its clock pin on the east face and
+  power pins at the top's landings: its whole sign-off run passes every
+  check but slack (`runs/r14_slice_signoff.txt`, figures recorded in
+  `runs/signoff.csv`): setup +1.3 ps at SS, 76.4 mW at the workload,
+  static drop 0.66% on VDD and 0.74% on VSS fed at the 663 landings a
+  net, drc, lvs, gate simulation and mutants passed, die area 35,903 um2
+  against the goal's 36,300 um2. Run r13 remains the last slice with
+  SIGNOFF PASS;
 - all bench runs pass on the RTL (runs m09, m10); the eleven runs take
   28.8 to 36.3 s against 40 s on the loaded machine; line and branch
   coverage 99.45% and 96.69%; the top's mutant draw catches 26 of 30
@@ -71,7 +81,15 @@ current flow yet):
   and hold -43.2 ps at FF before repair, and setup repair stops at
   -132.0 ps on the column sum of slices 3 and 7 in `u_power_ctl`, a
   32-bit addition between two registers whose logic takes about 920 ps
-  and which the tree's skew between their groups decides. TOP_ROUTE_LINE
+  and which the tree's skew between their groups decides. The route stage
+  of t22 was started again with both repairs bounded and had not reached
+  its detailed route when these figures were taken;
+- the slice's hold (run r14): -0.8 ps at FF on `slice_id[0]` to
+  `slice_id_q[0]`, a strap that the top ties to constants; the ECO's
+  hold buffer at the flop sharpened the edge at D and raised the flop's
+  hold time by 10.3 ps, and three ECO variants were tried (see
+  `runs/r14_slice_clock_pin.rst`). The slice's constraints do not yet
+  declare the strap, which needs a new slice from global placement;
 - clock insertion (R6): the slice pins at 393 to 404 ps in the tree stage
   and 431 to 460 ps on the global routes of t22 against 370 ps, after
   four attempts (t18 to t20, and t22 with the clock pin on the slice's
@@ -94,7 +112,7 @@ in the following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 941.18 ps, SS, 5% OCV, 30 ps uncertainty, within 5% | slice -23.1 ps; top -41.8 ps | r06, t22 |
-| Setup after the clock tree or routing | met at SS | slice routed: R14_SETUP (sign-off); top: -138.4 ps at the tree stage, -299.5 ps on the global routes before repair (t22), -467.2 ps routed (t15) | r14, t22, t15 |
+| Setup after the clock tree or routing | met at SS | slice routed: +1.3 ps (sign-off); top: -138.4 ps at the tree stage, -299.5 ps on the global routes before repair (t22), -467.2 ps routed (t15) | r14, t22, t15 |
 | Hold | met at every corner | slice routed: -0.8 ps at FF on one static input (sign-off; r13: +2.1 ps); top routed: -248.6 ps at FF (final stage's extraction) | r14, t15 |
 | Lanes per slice | 3 or 4, nearest 27,000 cells | 3 (37,093 cells with 4, 35,621 with 3) | r01 |
 | Symbol latency | at most 26,000 cycles with 3 lanes | 22,744 cycles, judged by the bench | m08 `test=workload` |
@@ -108,7 +126,7 @@ in the following table.
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
 | Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | tree stage 393 to 404 ps, global routes 431 to 460 ps to the slice pins (t22); in the slice 288 ps (r14); routed flat 991.4 ps (t15) | t22, r14, t15 |
-| Slice workload power | -- | R14_POWER | r14 sign-off |
+| Slice workload power | -- | 76.4 mW at TT, IR drop 0.66% (VDD) and 0.74% (VSS) at the top's landings | r14 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6, top M1-M7, each with 0 markers left by the router | r13, t15 |
 | Coverage | 90% of lines and branches | 99.45% lines, 96.69% branches | m09, m10 |
