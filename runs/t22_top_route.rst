@@ -83,9 +83,11 @@ and held there, on the column sum named above, for over 2,000
 iterations. The ``-max_passes`` bound that the stage first set does not
 bound them. Hold repair then reached -28.2 ps at FF (TNS -0.98 ns) on the
 scan input of ``u_reg_port.pll_div_q[14]`` and held there for over 1,000
-iterations, and the stage was stopped. Both repairs are now bounded by
-``-max_iterations`` (1,000 for setup, 500 for hold), and the route stage
-was started again on the same tree database.
+iterations, and the stage was stopped. The stage now passes
+``-max_iterations`` to both repairs (1,000 for setup, 500 for hold) and
+was started again on the same tree database, but the setup repair's
+printed iteration count went past 1,500 there too, so the bound does not
+hold the loop that stalls.
 
 The column sum takes about 920 ps of logic between the pin register at
 the channel and the first stage register, a ripple of MAJ cells that

@@ -298,10 +298,11 @@ set congestion_flag [expr {$overflow > 0 ? "-allow_congestion" : ""}]
 # routes left its worst endpoint at -333.7 ps after 900 passes (the enable
 # of a lane stage's clock gate behind an input port). The RTL no longer
 # lets a port reach a clock gate enable (run m06), so the flow repairs
-# setup and hold here again. Both repairs are bounded in iterations, since
-# on a path that they cannot mend they went on for over 1,000 iterations
-# with the worst slack unchanged (runs t21 and t22; -max_passes does not
-# bound them).
+# setup and hold here again. On a path that they cannot mend both repairs
+# went on for over 1,000 iterations with the worst slack unchanged (runs
+# t21 and t22). Neither -max_passes nor -max_iterations bounded the
+# iteration count that the setup repair prints in run t22, so the bounds
+# below are kept but a stalled repair must still be stopped by hand.
 set repair $::env(GRT_REPAIR)
 if {$repair ni {none design full}} {
   error "route: GRT_REPAIR is none, design or full, not $repair"
