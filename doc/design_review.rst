@@ -267,7 +267,9 @@ The cases are listed in the following table.
      - Sign-off slack at SS and FF on the routed top, and the project's
        flat timing. Tree stage of t21: flops 604 to 711 ps (t15: 563 to
        945 ps), setup -169.6 ps at SS on an RTL path of about 1 ns in
-       ``u_lyr_in``. Run t15: setup -467.2 ps at SS and hold -248.6 ps at
+       ``u_lyr_in``. Tree stage of t22 (counter mended): flops 547 to
+       719 ps, setup -138.4 ps at SS on the column sum of slices 3 and 7
+       in ``u_power_ctl``, -132.0 ps after repair on the global routes. Run t15: setup -467.2 ps at SS and hold -248.6 ps at
        FF. Open, pending rows ``bf_top:slack`` and ``flat_timing``.
    * - F3
      - The ``core_clk`` port registers lie up to 172 ps from their mean
