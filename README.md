@@ -40,9 +40,9 @@ its ECO and views; the top of t22 with that of f7e7e73 to its tree stage
 and of 8ca5c99 for its route stage.
 
 Closed:
-- the slice (run r14), rebuilt with its clock pin on the east face and
-  power pins at the top's landings: its whole sign-off run passes every
-  check but slack (`runs/r14_slice_signoff.txt`, figures recorded in
+- the slice's rebuild (run r14) with its clock pin on the east face and
+  power pins at the top's landings: every check of its whole sign-off
+  run passes but slack, which stays open below (`runs/r14_slice_signoff.txt`, figures recorded in
   `runs/signoff.csv`): setup +1.3 ps at SS, 76.4 mW at the workload,
   static drop 0.66% on VDD and 0.74% on VSS fed at the 663 landings a
   net, drc, lvs, gate simulation and mutants passed, die area 35,903 um2
@@ -81,9 +81,11 @@ current flow yet):
   and hold -43.2 ps at FF before repair, and setup repair stops at
   -132.0 ps on the column sum of slices 3 and 7 in `u_power_ctl`, a
   32-bit addition between two registers whose logic takes about 920 ps
-  and which the tree's skew between their groups decides. The route stage
-  of t22 was started again with both repairs bounded and had not reached
-  its detailed route when these figures were taken;
+  and which the tree's skew between their groups decides. Neither
+  `-max_passes` nor `-max_iterations` bounded the stalled setup repair,
+  and hold repair stalls at -28.2 ps on a scan input of the register
+  port; t22's route stage was running again and had not reached its
+  detailed route when these figures were taken;
 - the slice's hold (run r14): -0.8 ps at FF on `slice_id[0]` to
   `slice_id_q[0]`, a strap that the top ties to constants; the ECO's
   hold buffer at the flop sharpened the edge at D and raised the flop's
@@ -102,7 +104,10 @@ current flow yet):
   routed top on the current flow;
 - the slice's hold budgets still take 0 outside, to be set from the skew
   that a routed top measures at the slice pins; the top's ECO stage has
-  not run on a routed top.
+  not run on a routed top;
+- the hand-off views in `views/bf_top/` and the integration notes' figures
+  are those of t15 (run h01); the release run and release 1.0 wait for a
+  signed-off top.
 
 ## Targets and measured results
 
