@@ -97,3 +97,23 @@ strip's register group, which launches it, and the spine group that
 captures it. The fix belongs in the RTL or in synthesis (a registered
 split of the 33-bit sum, as for the slot counters, or a carry tree that
 synthesis keeps).
+
+In the second attempt the setup repair again stopped at -132.0 ps, and
+the hold repair held at -28.2 ps at FF (TNS -1.01 ns) on the same scan
+input for over 550 iterations against a bound of 500, and was stopped.
+To have a routed top for the physical checks (lvs, IR, the PLL ring),
+the route stage was started a third time with repair on the global
+routes limited to slew and capacitance (``TOP_GRT_REPAIR=design``). That
+run, which keeps the setup and hold misses above, was in its global
+route at the stop, and no figure of it is given here.
+
+What failed or went unchecked
+=============================
+
+- No detailed route on the current flow: lvs, drc, IR, the PLL ring,
+  flat timing and clock insertion on a routed top all wait.
+- The top used the slice's timing models from its tree database, with
+  the tree stage's clock latency, not the routed slice's.
+- Neither repair bound took effect, so a stalled repair must still be
+  stopped by hand.
+- The hold stall on ``u_reg_port.pll_div_q[14]/SI`` was not analysed.

@@ -37,7 +37,9 @@ the top on the current RTL, flow and slice to the route stage. The
 testbench figures are from runs m09 and m10. The slice of r14 was built
 with the flow of commit bb3cded to its detailed route and of 8cb4e2c for
 its ECO and views; the top of t22 with that of f7e7e73 to its tree stage
-and of 8ca5c99 for its route stage.
+and of 8ca5c99 for its route stage. CI (`.ci/run` in a clean clone with
+an empty HOME) passed all eight steps on 3bbeca6; the commits after it
+change documents and one comment.
 
 Closed:
 - the slice's rebuild (run r14) with its clock pin on the east face and
@@ -84,8 +86,9 @@ current flow yet):
   and which the tree's skew between their groups decides. Neither
   `-max_passes` nor `-max_iterations` bounded the stalled setup repair,
   and hold repair stalls at -28.2 ps on a scan input of the register
-  port; t22's route stage was running again and had not reached its
-  detailed route when these figures were taken;
+  port, past its bound too; both were stopped by hand, and t22's route
+  stage was started a third time with electrical repair alone, to give a
+  routed top for the physical checks;
 - the slice's hold (run r14): -0.8 ps at FF on `slice_id[0]` to
   `slice_id_q[0]`, a strap that the top ties to constants; the ECO's
   hold buffer at the flop sharpened the edge at D and raised the flop's
