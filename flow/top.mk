@@ -87,7 +87,7 @@ TOP_CTS_BUFFERS      := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t
 
 # Tree: stock (the tree builder over every sink) or trunk (placed inverter
 # trunk with taps at the slice pairs, records t07 to t09). The trunk's
-# wire RC is M6 at double width: half the platform's 11.86 ohm/um. The
+# wire RC is set from the extraction (below). The
 # trunk reaches the slice pins 50 to 170 ps sooner than the stock tree and
 # leaves a sixth of its setup TNS (run t09).
 TOP_TREE                    := trunk
@@ -95,12 +95,24 @@ TOP_TRUNK_BUFFER            := INVx13_ASAP7_75t_SL
 TOP_TRUNK_STEP_UM           := 180
 TOP_TRUNK_TAP_OFFSET_UM     := 6
 TOP_TRUNK_NDR_LAYERS        := M6 M7
+# The trunk's first run north from the PLL keeps this far west of the
+# PLL's ring: run t23's ran along the ring's edge, where the router found
+# no room on M7 and took M3 for 112 um (3.7 kohm, 23 ps late at its end)
+TOP_TRUNK_RING_CLEAR_UM     := 8
 TOP_TRUNK_DELAY_BUFFER      := BUFx4_ASAP7_75t_L
 TOP_TRUNK_DELAY_STAGES      := 2
 TOP_TRUNK_BALANCE_ROUNDS    := 3
 TOP_TRUNK_GATE_STEP_PS      := 30
 TOP_TRUNK_GATE_SPAN_UM      := 80
-TOP_TRUNK_WIRE_RC           := 5.93e-3 1.76e-1
+# The trunk's wire RC for the tree stage's estimate, from the extraction of
+# run t23 (sign-off's rules): over the 22 two-pin trunk nets of 40 um or
+# more, R = 19.4 ohm/um of pin distance less 145 ohm, and 13 to 17 ohm/um
+# on the 46 to 150 um nets, against the 5.93 ohm/um assumed before (half
+# of M6 for double width; the extraction takes M6 at 11.87 ohm/um whatever
+# the width); C = 0.116 fF/um, against 0.176. With the old figures the
+# tree stage read the slice pins at 382 to 394 ps and the extraction at
+# 494 to 528 ps (runs/t23_top_route.rst). Units: kohm/um and fF/um.
+TOP_TRUNK_WIRE_RC           := 14.0e-3 1.16e-1
 TOP_TRUNK_CLUSTER_SIZE      := 20
 TOP_TRUNK_CLUSTER_DIAMETER_UM := 60
 TOP_SLICE_BUDGET_PS  := 370
@@ -108,6 +120,13 @@ TOP_SLICE_BUDGET_PS  := 370
 # Ports timed against the forwarded clocks, whose registers set the phase at
 # which west_clk and east_clk leave
 TOP_CORE_PORT_PATTERNS := lyr_* wgt_* lane*_t*
+
+# Shift mode: the register and reference trees take scan_clk through a
+# chain of delay cells at their muxes, so that their flops see it when the
+# core tree's do (run t23: about 400 and 80 ps against 800 ps at SS)
+TOP_SHIFT_TREE_MUXES   := u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux u_ref_clock_mux.u_mux
+TOP_SHIFT_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+TOP_SHIFT_DELAY_MAX    := 80
 
 # The tree stage stops when the slice pins miss their budget. A trial that
 # must go on to global routing to measure the tree sets this to 0.
@@ -206,10 +225,11 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/place,flow/top/detail_place.tcl flow/lib/
 TOP_SCAN_SETTINGS  := TOP_SCAN_FIRST_CHAIN TOP_SCAN_CHAINS TOP_SCAN_COLUMN_UM TOP_SCAN_MAX_FLOPS \
   TOP_SCAN_LAST_CLOCKS TOP_SCAN_SYNC_FIRST TOP_SCAN_TAIL_FLOPS TOP_SCAN_LOCKUP_CELL
 TOP_CTS_SETTINGS   := TOP_TREE TOP_TRUNK_BUFFER TOP_TRUNK_STEP_UM TOP_TRUNK_TAP_OFFSET_UM \
-  TOP_TRUNK_NDR_LAYERS TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_STAGES TOP_CTS_BUDGET_STOP TOP_CORE_PORT_PATTERNS \
+  TOP_TRUNK_NDR_LAYERS TOP_TRUNK_RING_CLEAR_UM TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_STAGES TOP_CTS_BUDGET_STOP TOP_CORE_PORT_PATTERNS \
   TOP_TRUNK_BALANCE_ROUNDS TOP_TRUNK_GATE_STEP_PS TOP_TRUNK_GATE_SPAN_UM TOP_TRUNK_WIRE_RC TOP_TRUNK_CLUSTER_SIZE \
   TOP_TRUNK_CLUSTER_DIAMETER_UM TOP_CLOCK_WIRE_LAYER TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_SLICE_BUDGET_PS \
   TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS SS_LIBS FF_LIBS SRAM_LIBS
+TOP_SHIFT_SETTINGS := $(TOP_CTS_SETTINGS) TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX
 TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
   TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW TOP_ROUTE_MAX_MARKERS \
   TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_DRT_END_ITER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
@@ -224,7 +244,8 @@ TOP_BACKEND_FILES  := flow/top/load.tcl flow/lib/kit.tcl flow/lib/corners.tcl fl
 TOP_SLICE_GDS      := $(BUILD)/bf_slice/final.gds
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/scan,flow/slice/scan_stitch.tcl $(TOP_BACKEND_FILES),$(TOP_SCAN_SETTINGS),$(TOP_STAMPS)/place))
-$(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/tree,flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_SHIFT_SETTINGS),$(TOP_STAMPS)/tree))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_BACKEND_FILES),$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/cts))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/$(TOP_FINAL_FROM)))
@@ -312,22 +333,28 @@ TOP_TREE_ENV = CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CTS_ROOT_BUFFER=$(TOP_CT
   $(if $(filter trunk,$(TOP_TREE)),CTS_CLUSTER_SIZE=$(TOP_TRUNK_CLUSTER_SIZE) \
     CTS_CLUSTER_DIAMETER_UM=$(TOP_TRUNK_CLUSTER_DIAMETER_UM),CTS_CLUSTER_SIZE= CTS_CLUSTER_DIAMETER_UM=) \
   TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TRUNK_STEP_UM=$(TOP_TRUNK_STEP_UM) \
-  TRUNK_TAP_OFFSET_UM=$(TOP_TRUNK_TAP_OFFSET_UM) TRUNK_NDR_LAYERS="$(TOP_TRUNK_NDR_LAYERS)" \
+  TRUNK_TAP_OFFSET_UM=$(TOP_TRUNK_TAP_OFFSET_UM) TRUNK_NDR_LAYERS="$(TOP_TRUNK_NDR_LAYERS)" TRUNK_RING_CLEAR_UM=$(TOP_TRUNK_RING_CLEAR_UM) \
   TRUNK_DELAY_BUFFER=$(TOP_TRUNK_DELAY_BUFFER) TRUNK_DELAY_STAGES=$(TOP_TRUNK_DELAY_STAGES) \
   SLICE_SS_LIB=$(SLICE_VIEWS)/bf_slice_ss.lib CLOCK_PORT_SLICE=clk \
   CTS_BUDGET_STOP=$(TOP_CTS_BUDGET_STOP) CORE_PORT_PATTERNS="$(TOP_CORE_PORT_PATTERNS)" TRUNK_BALANCE_ROUNDS=$(TOP_TRUNK_BALANCE_ROUNDS) \
   TRUNK_GATE_STEP_PS=$(TOP_TRUNK_GATE_STEP_PS) TRUNK_GATE_SPAN_UM=$(TOP_TRUNK_GATE_SPAN_UM) TRUNK_WIRE_RC="$(TOP_TRUNK_WIRE_RC)" \
-  RING_UM=$(TOP_RING_UM)
+  RING_UM=$(TOP_RING_UM) SHIFT_TREE_MUXES="$(TOP_SHIFT_TREE_MUXES)" SHIFT_DELAY_BUFFER=$(TOP_SHIFT_DELAY_BUFFER) \
+  SHIFT_DELAY_MAX=$(TOP_SHIFT_DELAY_MAX) SHIFT_CLOCK_PORT=scan_clk
 
 # The tree stage repairs the functional mode, and a second session then
-# repairs hold in shift mode against setup in both
-$(TOP_OUT)/cts.odb: $(TOP_STAMPS)/cts | $(TOP_OUT)/scan.odb
-	$(call top_run,$(TOP_LOGS)/8_cts.log,STAGE_IN=$(TOP_OUT)/scan.odb STAGE_OUT=$(TOP_WORK)/cts_func.odb \
+# balances the trees in shift mode and repairs hold there against setup in
+# both; each has its own stamp, so that a change to the second does not
+# build the trees again
+$(TOP_WORK)/cts_func.odb: $(TOP_STAMPS)/tree | $(TOP_OUT)/scan.odb
+	$(call top_run,$(TOP_LOGS)/8_cts.log,STAGE_IN=$(TOP_OUT)/scan.odb STAGE_OUT=$@ \
 	  REPORT=$(TOP_REPORTS)/cts.rpt $(TOP_TREE_ENV) $(TOP_BACKEND) flow/top/cts.tcl)
 	@grep -E "^(tree|cts|block) " $(TOP_REPORTS)/cts.rpt
+
+$(TOP_OUT)/cts.odb: $(TOP_STAMPS)/cts | $(TOP_WORK)/cts_func.odb
 	$(call top_run,$(TOP_LOGS)/8_shift_hold.log,STAGE_IN=$(TOP_WORK)/cts_func.odb STAGE_OUT=$@ \
 	  REPORT=$(TOP_REPORTS)/shift_hold.rpt SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_TREE_ENV) \
 	  $(TOP_BACKEND) flow/top/shift_hold.tcl)
+	@grep -E "^shift_" $(TOP_REPORTS)/shift_hold.rpt
 
 $(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/cts.odb
 	$(call top_run,$(TOP_LOGS)/9_route.log,STAGE_IN=$(TOP_OUT)/cts.odb STAGE_OUT=$@ \

@@ -226,6 +226,89 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
   return $mended
 }
 
+# Clock: an endpoint under the hold margin at FF whose setup at SS has no
+# room for a buffer sits late at FF and early at SS, which is what a slow,
+# wire-dominated branch of the tree does: its wire delay stays at FF while
+# the cells around it speed up. Run r15's grid_data port registers were
+# 44 ps after the port reference at FF and 27 ps before it at SS, behind a
+# BUFx8 that drove ten leaf buffers with a 103 ps edge at FF; sized up to a
+# BUFx12f on r15's extraction, the worst hold at FF read +3.4 ps (from
+# -1.0 ps) and the worst setup at SS +9.5 ps (from +8.1 ps). So the tree
+# buffer that drives such a register's leaf is sized up to
+# ECO_CLOCK_BUFFER where its loads' edge at FF is slower than
+# ECO_CLOCK_SLEW_PS, before the hold buffers are chosen.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  return [net_driver $net]
+}
+
+proc mend_clock_branches {margin setup_spare slew_limit cell} {
+  set target [[ord::get_db] findMaster $cell]
+  if {$target eq "NULL"} {
+    error "eco: no cell $cell"
+  }
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+               -slack_max $margin] {
+    lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+  }
+  set drivers [dict create]
+  foreach item $ends {
+    lassign $item pin hold
+    set setup [get_property $pin slack_max]
+    if {$setup > $setup_spare} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set clock NULL
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set clock $iterm
+      }
+    }
+    if {$clock eq "NULL"} {
+      continue
+    }
+    # The register's leaf buffer, and the tree buffer that drives the leaf
+    set leaf [clock_driver $clock]
+    if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set branch [clock_driver [[$leaf getInst] findITerm A]]
+    if {$branch eq "NULL" || ![regexp {^BUF} [[[$branch getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend drivers [$branch getInst] [format "%s (hold %.1f, setup %.1f ps)" [get_full_name $pin] $hold $setup]
+  }
+  set sized {}
+  dict for {inst ends} $drivers {
+    set slew 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin  [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_min_rise])}]
+      }
+    }
+    set from [[$inst getMaster] getName]
+    if {$slew <= $slew_limit || $from eq $cell} {
+      puts [format "eco: clock buffer %s (%s) left, edge %.1f ps at FF, for %s" [$inst getName] $from $slew [lindex $ends 0]]
+      continue
+    }
+    replace_cell [$inst getName] $cell
+    lappend sized [$inst getName]
+    puts [format "eco: clock buffer %s %s -> %s, edge %.1f ps at FF, for %d endpoints, first %s" \
+      [$inst getName] $from $cell $slew [llength $ends] [lindex $ends 0]]
+  }
+  return $sized
+}
+
+set sized [mend_clock_branches $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) \
+  $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_BUFFER)]
+summary $report "eco      [llength $sized] clock buffers sized up: $sized"
+
 global_route -start_incremental
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
 summary $report "eco      [llength $mended] hold buffers at endpoints"

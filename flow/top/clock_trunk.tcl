@@ -464,8 +464,11 @@ proc build_clock_trunk {root} {
   # mux is too weak for the trunk's first stage, so a root buffer drives it.
   set first [trunk_buffer [trunk_master $::env(CTS_ROOT_BUFFER)] $root $root_x $root_y]
   lappend trunk_nets $first
-  set corner   [trunk_path $first [list [list $root_x $root_y] [list $root_x $tap_y]]]
-  set tap_nets [trunk_tree $corner [list $root_x $tap_y] [lmap tap $taps {lrange $tap 0 1}]]
+  # The run north stands TRUNK_RING_CLEAR_UM west of the mux, clear of the
+  # PLL's ring and its straps.
+  set north_x  [expr {$root_x - [dbu $::env(TRUNK_RING_CLEAR_UM)]}]
+  set corner   [trunk_path $first [list [list $root_x $root_y] [list $north_x $root_y] [list $north_x $tap_y]]]
+  set tap_nets [trunk_tree $corner [list $north_x $tap_y] [lmap tap $taps {lrange $tap 0 1}]]
 
   # Slice branches north and south in the channel
   foreach tap $taps tap_net $tap_nets {
@@ -679,12 +682,16 @@ proc build_clock_trunk {root} {
   }
   puts "clock_trunk: [llength $copies] copies made by the tree builder removed, $moved loads moved to the originals' leaves, $buffered buffers below copies without a tree"
 
-  # Trunk wiring at double width and spacing
+  # Trunk wiring at double spacing. Double width is left out: sign-off's
+  # extraction takes a layer's resistance per length whatever the width
+  # (11.87 ohm/um on the trunk's double-width M6 in run t23), while the
+  # global router's estimate divided it by the width ratio, so that the
+  # global route read the slice pins 60 to 70 ps sooner than the extraction.
   set rules {}
   foreach layer $::env(TRUNK_NDR_LAYERS) {
     lappend rules $layer *2
   }
-  create_ndr -name clock_trunk -width $rules -spacing $rules
+  create_ndr -name clock_trunk -spacing $rules
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }

@@ -381,7 +381,28 @@ if {$repair ne "none"} {
   }
   puts "route: [llength $released] clock gates released for repair"
 
+  # Inputs that the functional constraints hold by case analysis are left
+  # alone by repair_design. In run t23 scan_mode so reached the register
+  # clock mux's select over 310 um without a buffer (786 ps of slew at SS),
+  # and the mux's select inverter drove the other select from beside the
+  # port (873 ps). They are released for this repair and set again after it.
+  set held {}
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] eq "input"} {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend held [list $port $value]
+      }
+    }
+  }
+  foreach item $held {
+    unset_case_analysis [lindex $item 0]
+  }
+  puts "route: [llength $held] inputs released from case analysis for repair: [lmap item $held {get_full_name [lindex $item 0]}]"
   repair_design
+  foreach item $held {
+    set_case_analysis [lindex $item 1] [lindex $item 0]
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_design.rpt
