@@ -94,7 +94,9 @@ TOP_TREE                    := trunk
 TOP_TRUNK_BUFFER            := INVx13_ASAP7_75t_SL
 TOP_TRUNK_STEP_UM           := 180
 TOP_TRUNK_TAP_OFFSET_UM     := 6
-TOP_TRUNK_NDR_LAYERS        := M6 M7
+# No non-default rule on the trunk: with one, the global routes' estimate
+# cannot follow the extraction (see clock_trunk.tcl)
+TOP_TRUNK_NDR_LAYERS        :=
 # The trunk's first run north from the PLL keeps this far west of the
 # PLL's ring: run t23's ran along the ring's edge, where the router found
 # no room on M7 and took M3 for 112 um (3.7 kohm, 23 ps late at its end)
@@ -105,14 +107,16 @@ TOP_TRUNK_BALANCE_ROUNDS    := 3
 TOP_TRUNK_GATE_STEP_PS      := 30
 TOP_TRUNK_GATE_SPAN_UM      := 80
 # The trunk's wire RC for the tree stage's estimate, from the extraction of
-# run t23 (sign-off's rules): over the 22 two-pin trunk nets of 40 um or
-# more, R = 19.4 ohm/um of pin distance less 145 ohm, and 13 to 17 ohm/um
-# on the 46 to 150 um nets, against the 5.93 ohm/um assumed before (half
-# of M6 for double width; the extraction takes M6 at 11.87 ohm/um whatever
-# the width); C = 0.116 fF/um, against 0.176. With the old figures the
-# tree stage read the slice pins at 382 to 394 ps and the extraction at
-# 494 to 528 ps (runs/t23_top_route.rst). Units: kohm/um and fF/um.
-TOP_TRUNK_WIRE_RC           := 14.0e-3 1.16e-1
+# run t23 (sign-off's rules, flow/scripts/trunk_rc.py): over the 22
+# two-pin trunk nets of 40 um or more, 13 to 18 ohm/um of pin distance on
+# the 46 to 150 um nets (11.87 ohm/um of M6 wire, whatever its width, and
+# the via stacks and jogs), against the 5.93 ohm/um assumed before (half of
+# M6 for double width). The capacitance is that of M6 and M7 signal wires
+# in the same extraction (0.154 and 0.174 fF/um, layer_rc fit), since the
+# trunk no longer has double spacing. With the old figures the tree stage
+# read the slice pins at 382 to 394 ps and the extraction at 494 to 528 ps
+# (runs/t23_top_route.rst, runs/t24_top_route.rst). Units: kohm/um, fF/um.
+TOP_TRUNK_WIRE_RC           := 14.0e-3 1.65e-1
 TOP_TRUNK_CLUSTER_SIZE      := 20
 TOP_TRUNK_CLUSTER_DIAMETER_UM := 60
 TOP_SLICE_BUDGET_PS  := 370

@@ -143,6 +143,61 @@ foreach inst [slew_violator_drivers] {
 }
 summary $report "eco      $upsized slew drivers sized up"
 
+proc net_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Setup: an endpoint under ECO_SETUP_MARGIN_PS at SS whose D sees an edge
+# slower than ECO_SETUP_SLEW_PS has the driver of that net sized up by one
+# step. The ECO routes every net again, which moves port paths by a few ps:
+# run r16's route left grid_data_q[68] 1.5 ps short, its port buffer (a
+# BUFx4f) driving 22 fF with a 105 ps edge at D and 53.6 ps of setup time.
+# Hold is chosen after this, so a hold miss that the change makes is mended
+# below where setup allows.
+set setup_ends {}
+foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+             -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
+  lappend setup_ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+}
+set setup_sized 0
+foreach item $setup_ends {
+  lassign $item pin slack
+  set slew [get_property $pin slew_max_rise]
+  set slew [expr {max($slew, [get_property $pin slew_max_fall])}]
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || $db_pin eq "" || [$db_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [net_driver_of [$db_pin getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set from [[$inst getMaster] getName]
+  if {$slew <= $::env(ECO_SETUP_SLEW_PS) || ![regexp {^(BUF|INV)} $from]} {
+    puts [format "eco: %s setup %.1f ps, edge %.1f ps at D, driver %s (%s) left" \
+      [get_full_name $pin] $slack $slew [$inst getName] $from]
+    continue
+  }
+  set master [next_master $from $drive_steps]
+  if {$master eq ""} {
+    puts "eco: no larger cell for [$inst getName] ($from)"
+    continue
+  }
+  if {![$inst swapMaster $master]} {
+    error "eco: [$inst getName] does not take [$master getName]"
+  }
+  puts [format "eco: %s setup %.1f ps, edge %.1f ps at D: %s %s -> %s" \
+    [get_full_name $pin] $slack $slew [$inst getName] $from [$master getName]]
+  incr setup_sized
+}
+summary $report "eco      $setup_sized drivers sized up for setup"
+
 # Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF whose setup slack at
 # SS covers the buffer gets a buffer at its pin. repair_timing -hold stalls
 # on these port registers (RSZ-0064), since their setup slack is too small
@@ -310,6 +365,81 @@ set sized [mend_clock_branches $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_
 summary $report "eco      [llength $sized] clock buffers sized up: $sized"
 
 global_route -start_incremental
+
+# Setup: a hold buffer of the global-route stage (hold*, chosen on global
+# routes) on the path of an endpoint under ECO_SETUP_MARGIN_PS at SS goes
+# where the endpoint's hold keeps ECO_UNHOLD_MARGIN_PS without it: on r16's
+# extraction grid_data_q[68] had 44 ps of hold at FF behind a BUFx2 that
+# took 28.6 ps of its setup at SS, which was 1.5 ps short. One buffer an
+# endpoint, the one nearest D; the hold buffers below then mend what this
+# leaves short where setup allows.
+proc remove_hold_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+set unhold_ends {}
+foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+             -slack_max $::env(ECO_SETUP_MARGIN_PS)] {
+  lappend unhold_ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
+}
+set unheld {}
+foreach item $unhold_ends {
+  lassign $item pin setup
+  set hold [get_property $pin slack_min]
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || $db_pin eq "" || [$db_pin getNet] eq "NULL"} {
+    continue
+  }
+  # Back from D through single-load buffers to the first hold buffer
+  set net [$db_pin getNet]
+  set found NULL
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    if {[regexp {^hold} [$inst getName]]} {
+      set found $inst
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$found eq "NULL"} {
+    continue
+  }
+  if {$hold <= $::env(ECO_UNHOLD_MARGIN_PS)} {
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps: %s kept" [get_full_name $pin] $setup $hold [$found getName]]
+    continue
+  }
+  set name [$found getName]
+  if {[remove_hold_buffer $found]} {
+    lappend unheld $name
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps: %s removed" [get_full_name $pin] $setup $hold $name]
+  }
+}
+summary $report "eco      [llength $unheld] hold buffers removed for setup: $unheld"
+
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
 summary $report "eco      [llength $mended] hold buffers at endpoints"
 

@@ -682,18 +682,25 @@ proc build_clock_trunk {root} {
   }
   puts "clock_trunk: [llength $copies] copies made by the tree builder removed, $moved loads moved to the originals' leaves, $buffered buffers below copies without a tree"
 
-  # Trunk wiring at double spacing. Double width is left out: sign-off's
-  # extraction takes a layer's resistance per length whatever the width
-  # (11.87 ohm/um on the trunk's double-width M6 in run t23), while the
-  # global router's estimate divided it by the width ratio, so that the
-  # global route read the slice pins 60 to 70 ps sooner than the extraction.
-  set rules {}
-  foreach layer $::env(TRUNK_NDR_LAYERS) {
-    lappend rules $layer *2
-  }
-  create_ndr -name clock_trunk -spacing $rules
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+  # A non-default rule for the trunk on TRUNK_NDR_LAYERS (double width and
+  # spacing), none when the list is empty. Sign-off's extraction takes a
+  # layer's resistance per length whatever the width (11.87 ohm/um on the
+  # trunk's double-width M6 in run t23), while the global router's estimate
+  # divides it by the width ratio; and double spacing took the trunk's
+  # capacitance to about 0.115 fF/um in the extraction, while the global
+  # router's estimate keeps the layer's 0.176, so that neither rule lets
+  # the global routes' estimate follow the extraction (t23: the slice pins
+  # 60 to 70 ps early; t24 with double spacing alone: 559 to 577 ps against
+  # 441 to 452 ps at the tree stage).
+  if {[llength $::env(TRUNK_NDR_LAYERS)]} {
+    set rules {}
+    foreach layer $::env(TRUNK_NDR_LAYERS) {
+      lappend rules $layer *2
+    }
+    create_ndr -name clock_trunk -width $rules -spacing $rules
+    foreach net $trunk_nets {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
   }
   puts "clock_trunk: [llength $trunk_nets] trunk nets, $trunk_count buffers before balancing"
 
