@@ -3,18 +3,18 @@ bf_slice,bench_lanes,3
 bf_slice,bench_power_pass_cycles,165
 bf_slice,bench_subcarrier_cycles,86
 bf_slice,bench_symbol_latency_cycles,22744
-bf_slice,cell_area_um2,7609.91
+bf_slice,cell_area_um2,7609.71
 bf_slice,core_area_um2,35492.8
 bf_slice,die_area_um2,35902.7
 bf_slice,excepted_endpoints,0
 bf_slice,exceptions,2
-bf_slice,hold_slack_ns,-0.001027
+bf_slice,hold_slack_ns,0.002824
 bf_slice,period_ns,0.94118
-bf_slice,power_mw,76.3466
-bf_slice,setup_slack_ns,0.008124
+bf_slice,power_mw,76.3293
+bf_slice,setup_slack_ns,0.010653
 bf_slice,synth_cells,39685
 bf_slice,timed_endpoints,33412
-bf_slice,wire_length_um,380163
+bf_slice,wire_length_um,380149
 bf_top,bench_lanes,3
 bf_top,bench_power_pass_cycles,165
 bf_top,bench_subcarrier_cycles,86
