@@ -235,17 +235,30 @@ The cases are listed in the following table.
        single width, 85.4 kohm extracted against 21.8 kohm estimated
        (run t18); the clock nets are now held to M6 and M7, the route
        stage reads the insertion on the global routes, and the tree stage
-       stops on a failed budget unless a trial lifts it. Stage spacing
-       from the extraction waits for a routed top. The branches from the
-       taps to the slice pins now route without the trunk's rule, which
-       had kept run t22's global route from converging.
+       stops on a failed budget unless a trial lifts it. The branches from
+       the taps to the slice pins route without the trunk's rule, which
+       had kept run t22's global route from converging. Run t24 takes the
+       trunk's resistance and capacitance from t23's extraction
+       (``flow/scripts/trunk_rc.py``, ``flow/scripts/layer_rc_fit.py``),
+       gives the trunk no rule, which neither estimate can follow, and
+       keeps its run north 8 um from the PLL's ring. The register groups
+       are still balanced on placement estimates (finding F2).
      - The tree stage's estimate within about 10% of the final extraction
        at the slice pins, and the project's clock insertion script. Run
        t20: 426 to 433 ps estimated, 454 to 464 ps on the global routes
        (7%); run t22: 393 to 404 ps estimated, 431 to 460 ps on the
        global routes (14%, the branches at single width); run t15: 608 to
-       635 ps extracted. Open, pending rows
-       ``bf_top:clocks`` and ``clock_insertion``.
+       635 ps extracted. Run t23: 382 to 394 ps at the tree stage, 430 to
+       459 ps on the global routes, 494 to 528 ps extracted (25% and 13%
+       early): the extraction takes the trunk at 11.87 ohm/um whatever its
+       width, the global router's estimate halved it for the double-width
+       rule, and one trunk run lay 112 um on M3 along the PLL's ring. Run
+       t24 (trunk RC from t23's extraction, no rule on the trunk, the run
+       north clear of the ring): 497 to 513 ps at the tree stage, 579 to
+       627 ps on the global routes, 535 to 574 ps extracted (10% early and
+       8% late, means). The flops still spread 107 ps at the tree stage
+       and 215 ps extracted (finding F2). Open, pending rows
+       ``bf_top:clocks``, ``bf_top:slack`` and ``clock_insertion``.
    * - F2
      - The top's flops spread from 563 to 945 ps in the tree stage and
        from 613 to 991 ps routed (run t15). Register groups are formed by
@@ -274,7 +287,13 @@ The cases are listed in the following table.
        at the tree stage, but 620 to 768 ps on the global routes, where
        setup reads -376.3 ps before repair and -19.5 ps after it; the
        tree stage's clock wire estimate falls short of the global routes.
-       Run t15: setup -467.2 ps at SS and hold -248.6 ps at FF. Open,
+       Run t24 (trunk estimate from the extraction): flops 690 to 797 ps
+       at the tree stage, 702 to 926 ps on the global routes and 650 to
+       864 ps extracted; setup -214.0 ps and hold -85.1 ps extracted. The
+       groups are balanced on placement estimates of their own trees,
+       which the routed leaves do not keep; they need balancing on
+       global-routed clock nets. Run t15: setup -467.2 ps at SS and hold
+       -248.6 ps at FF. Open,
        pending rows ``bf_top:slack`` and ``flat_timing``.
    * - F3
      - The ``core_clk`` port registers lie up to 172 ps from their mean
@@ -337,18 +356,27 @@ The cases are listed in the following table.
      - Made in part. The chains return to the core tree for their last
        eight flops through a lock-up latch on the early tree's clock, and
        a session after the tree stage repairs hold in shift mode at SS
-       and FF (runs t19 to t21). Repair on the global routes reads the
+       and FF (runs t19 to t21). Sign-off times a chain flop's D as well
+       as its SI in shift mode: t23's shift hold misses (-320.2 ps at SS)
+       were D inputs between the trees, whose scan_clk arrivals were
+       about 80 ps (reference), 400 ps (register) and 800 ps (core). The
+       shift session now takes the register and reference trees' scan_clk
+       through delay chains at their muxes, balanced to the core tree's
+       mean, and repairs every data input (run t24). The project's flat
+       timing check still searches the chains alone in shift mode, which
+       is weaker than sign-off. Repair on the global routes reads the
        functional mode alone; there hold is mended in bounded rounds of
        buffers at endpoints, scan inputs included, since
        ``repair_timing -hold`` did not end on the top (runs t21 to t23).
      - Sign-off slack and clocks in shift mode, the project's scan shift
        simulation and the flat timing in shift at SS and FF. Run t15:
-       sign-off hold -837.0 ps at SS, flat -284.6 ps at FF on the chains
-       (the flat check now searches the chains alone in shift mode, as
-       sign-off does), ``scan_clk`` port skew 675 ps against 500 ps. Tree
-       stage of t20: -11.7 ps of shift hold at FF before its repair,
-       +15.1 ps after. Open, pending rows ``bf_top:slack``,
-       ``bf_top:clocks`` and ``flat_timing``.
+       sign-off hold -837.0 ps at SS, flat -284.6 ps at FF on the chains,
+       ``scan_clk`` port skew 675 ps against 500 ps. Run t23 (routed):
+       sign-off shift hold -320.2 ps at SS, -270.2 ps at FF. Tree stage
+       of t24: the chains took 9 and 38 cells, shift hold -126.4 ps at FF
+       before its repair, +15.1 ps after it (-13.1 ps at SS, one
+       endpoint). Open, pending rows ``bf_top:slack``, ``bf_top:clocks``
+       and ``flat_timing``.
    * - F6
      - The route stage opens the PLL ring's west side on M4 and M5 over
        the PLL's height for every net, though the specification keeps the

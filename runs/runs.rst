@@ -59,6 +59,9 @@ m11     top      synthesis, bench  --        --          --           --        
 m12     top      bench, mutants    --        --          --           --        --       --
 r15     slice    ECO route, GDS    +8.1      0.0         -1.0         --        0        7,610
 t23     top      global route      -19.5     --          --           0         --       --
+r16     slice    ECO route, GDS    -1.5      -0.002      +4.1         --        0        7,610
+r17     slice    ECO route, GDS    +10.7     0.0         +2.8         --        0        7,610
+t24     top      GDS               -214.0    -14.4       -85.1        0         2        9,327
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -172,3 +175,10 @@ the second setting (``runs/r15_slice_strap.rst``). Run t23 builds the top
 on m11's RTL and r14's routed views; its setup column is the repair's own
 reading on the global routes, and hold is mended there in bounded rounds
 (``runs/t23_top_route.rst``).
+
+Runs r16 and r17 take r15's routed database through the ECO with the
+clock branch sizing (r16) and the setup steps (r17); r16's figures are
+its final stage's, r17's hold column is sign-off's, and its whole
+sign-off run gives SIGNOFF PASS (``runs/r17_slice_eco.rst``). Run t24
+builds the top with the trunk's estimate set from t23's extraction and
+the shift-mode tree balance (``runs/t24_top_route.rst``).
