@@ -137,6 +137,17 @@ layout is 39 ps worse than t23's and hold 13 ps better. The two markers
 are t23's: a short of net20569 with VSS on M6 at (196.6, 410.8) um, at
 slice 5's edge.
 
+Per leaf group (the flops on one clock net below the taps, 261 groups,
+9,243 flops), the extracted mean arrival at SS less the tree stage's
+estimate on t24's tree database runs from -61.5 ps (a group below
+``clock_trunk_051``; lanes 3 and 7 at stage 0 of ``u_lane_out``, about
+-38 ps) to +78.7 ps (``u_lane_out`` lane 6 at stage 0; the multiplier
+rows of ``u_power_ctl`` and ``u_status_shadow``, about +72 ps). The error
+is the groups' own, not a common offset that one wire setting could take
+out. (Arrivals read with the sign-off SDC at SS: the tree stage's
+database under the flow's placement estimate, the final database with
+the final stage's SPEF.)
+
 The next step follows from this: balance the register groups on
 global-routed clock nets, that is route the clock nets at the tree
 stage and read their arrivals before the balance rounds, so that the
