@@ -180,6 +180,11 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 `build/` is best a link to a folder outside the checkout. A stage is
 rerun only when the content of its inputs changes.
 
+The top's tree stage stops when the slice pins miss their 370 ps
+insertion budget, which every top since t15 does (see the open items);
+`TOP_CTS_BUDGET_STOP=0` on make's command line lets it go on, as runs
+t18 to t24 did, and `make signoff` reaches the top's GDS only with it.
+
 ## Documents
 
 The documents are in `doc/`: the specification (the plan, with its
