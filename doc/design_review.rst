@@ -375,8 +375,10 @@ The cases are listed in the following table.
        sign-off shift hold -320.2 ps at SS, -270.2 ps at FF. Tree stage
        of t24: the chains took 9 and 38 cells, shift hold -126.4 ps at FF
        before its repair, +15.1 ps after it (-13.1 ps at SS, one
-       endpoint). Open, pending rows ``bf_top:slack``, ``bf_top:clocks``
-       and ``flat_timing``.
+       endpoint); routed and extracted (sign-off), shift hold -255.4 ps at
+       FF from ``u_config_shadow`` to ``u_config_core``, since the balance
+       holds at the tree stage only. Open, pending rows
+       ``bf_top:slack``, ``bf_top:clocks`` and ``flat_timing``.
    * - F6
      - The route stage opens the PLL ring's west side on M4 and M5 over
        the PLL's height for every net, though the specification keeps the

@@ -153,5 +153,27 @@ global-routed clock nets, that is route the clock nets at the tree
 stage and read their arrivals before the balance rounds, so that the
 groups meet the slice flops as the layout will have them.
 
+Sign-off, partial
+=================
+
+``signoff run signoff/bf_top.toml --only
+parasitics,slack,clocks,electrical,crossings`` on t24 (excerpt in
+``runs/t24_top_signoff.txt``):
+
+* slack: setup -214.0 ps at SS (``u_scatter`` bus stage 4 to
+  ``u_slice7/grid_data[119]``), hold -85.1 ps at FF, output hold
+  -33.6 ps at FF on lane outputs (the route stage's hold mend skips
+  ports), and shift hold -255.4 ps at FF and -200.3 ps at SS from
+  ``u_config_shadow`` to ``u_config_core``: the shift balance holds at
+  the tree stage only, and the register and core trees drift apart on
+  the routed layout as the groups do in functional mode;
+* electrical: 136 pins over 320 ps at SS, the worst 486 ps at a
+  placement buffer's input on a long signal net; the clock mux selects
+  (t23: 873 ps) are off the list;
+* crossings: every crossing passes; its pending row is gone;
+* parasitics passes; clocks had not finished when this was written.
+
+The project's PLL ring check passes on t24 (0 offenders).
+
 Database: ``build/bf_top`` holds t24's final stage (t23's is kept
 outside the repository). The top ECO stage was not run on t24.

@@ -73,8 +73,9 @@ Closed:
   repairs D as well as SI, as sign-off times both (t24's tree stage:
   +15.1 ps of shift hold at FF after repair, -13.1 ps at SS on one
   endpoint);
-- the crossing entry for `scan_out` is gone: the chains end on the core
-  tree, and t23 has no crossing there;
+- crossings: the stale entry for `scan_out` is gone (the chains end on
+  the core tree), and every crossing passes in t24's partial sign-off
+  run; the route stage buffers the clock mux selects, t23's worst slews;
 - the slice's clock pin stands on its east face at mid-height and the
   top's global route converges with the new power grid, the true slice
   abstract and the PLL ring's corridors (runs r14, t22 to t24);
@@ -84,8 +85,11 @@ Closed:
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing (run t24, final stage's extraction): setup -214.0 ps
-  at SS and hold -85.1 ps at FF. The estimate now brackets the extraction
+- the top's timing (run t24, sign-off's partial run,
+  `runs/t24_top_signoff.txt`): setup -214.0 ps at SS, hold -85.1 ps at
+  FF, output hold -33.6 ps on lane outputs (the route stage's hold mend
+  skips ports) and shift hold -255.4 ps at FF between the register and
+  core trees, whose balance holds at the tree stage only. The estimate now brackets the extraction
   at the slice pins (tree stage 10% early, global routes 8% late, against
   25% and 13% early in t23), but the flops spread 107 ps at the tree
   stage, 224 ps on the global routes and 215 ps extracted: the register
@@ -100,10 +104,12 @@ Open (each row in `signoff/pending`):
   against 370 ps, after four attempts (t18 to t20, t22), limited by the
   trunk from the PLL corner to the farthest tap; the slice's own tree
   reaches its flops at 290 ps against 225 ps (r17);
-- the top's sign-off: the last partial run is t23's
-  (`runs/t23_top_signoff.txt`: size, structure, equivalence, placement,
-  grid, power, parasitics and corners pass; slack, electrical and
-  crossings fail). An lvs run on t23 was killed for want of memory at
+- the top's sign-off: partial runs only. t24's
+  (`runs/t24_top_signoff.txt`): parasitics and crossings pass, slack and
+  electrical fail (136 pins over the slew limit at SS, the worst 486 ps
+  on a long signal net), clocks had not finished at the stop. t23's
+  (`runs/t23_top_signoff.txt`): size, structure, equivalence, placement,
+  grid, power, parasitics and corners pass. An lvs run on t23 was killed for want of memory at
   27 GB beside t24's detailed route, so the top's lvs, IR, clocks and drc
   still have not run on a current layout; they need the machine to
   themselves. Flat timing and insertion were not run on t23 or t24;
