@@ -171,7 +171,11 @@ parasitics,slack,clocks,electrical,crossings`` on t24 (excerpt in
   placement buffer's input on a long signal net; the clock mux selects
   (t23: 873 ps) are off the list;
 * crossings: every crossing passes; its pending row is gone;
-* parasitics passes; clocks had not finished when this was written.
+* clocks: port registers up to 88.7 ps from their mean at SS and
+  148.0 ps at FF against 47 ps (164 of 616 over at SS), 28 clock pins
+  over 60 ps of slew at TT (worst 189.8 ps in ``u_scatter``'s credit
+  return);
+* parasitics passes.
 
 The project's PLL ring check passes on t24 (0 offenders).
 

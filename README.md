@@ -107,7 +107,9 @@ Open (each row in `signoff/pending`):
 - the top's sign-off: partial runs only. t24's
   (`runs/t24_top_signoff.txt`): parasitics and crossings pass, slack and
   electrical fail (136 pins over the slew limit at SS, the worst 486 ps
-  on a long signal net), clocks had not finished at the stop. t23's
+  on a long signal net), and so do clocks (port registers up to 88.7 ps
+  from their mean at SS against 47 ps, 28 clock pins over 60 ps of slew
+  at TT). t23's
   (`runs/t23_top_signoff.txt`): size, structure, equivalence, placement,
   grid, power, parasitics and corners pass. An lvs run on t23 was killed for want of memory at
   27 GB beside t24's detailed route, so the top's lvs, IR, clocks and drc
