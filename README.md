@@ -120,7 +120,7 @@ Open (each row in `signoff/pending`):
   r17's views, and the release run and release 1.0 wait for a
   signed-off top.
 
-CI passed all eight steps on 1c8a6e1; the commits after it change
+CI passed all eight steps on e96a567; the commits after it change
 documents, records and the pending list only.
 
 ## Targets and measured results
