@@ -405,8 +405,13 @@ The cases are listed in the following table.
        metal; the route stage no longer notches, and stops on a macro pin
        off the top's tracks. The pins were already on the top's grid.
      - Sign-off lvs with no short. Pin access on t15's tree database finds
-       every pin; lvs waits for a routed top. Run t15: 2 shorts. Open,
-       pending row ``bf_top:lvs``.
+       every pin. Run t15: 2 shorts. Run t24 (sign-off's lvs,
+       ``runs/t24_top_signoff_pv.txt``): the shorts among slice pins are
+       gone; one short stands, a net that drops from M7 to M6 64 nm inside
+       slice 5's west edge onto the slice's VSS strap, the detailed
+       route's one standing marker in t23 and t24. The route stage now
+       blocks M7 in a 0.15 um strip inside each slice's west and east
+       edges (run t25). Open, pending row ``bf_top:lvs``.
    * - F8
      - Static drop of 2.25% on VDD and 3.06% on VSS at the top against its
        1% share (run t15). The worst VDD point is about 15 um from a VDD
@@ -426,7 +431,11 @@ The cases are listed in the following table.
        VSS with the slice fed at its 663 landings a net, passes. Run r13:
        passes at its landings. Run
        p01's estimate: 0.84% and 0.86% at the top. Run t15: 2.25% and
-       3.06%. Open, pending row ``bf_top:ir``.
+       3.06%. Run t24 (sign-off's ir, ``runs/t24_top_signoff_pv.txt``):
+       VDD 0.86%, passes; VSS 1.24%, the worst point at a register
+       group's tap in a channel, where 17 delay stages of one tap and 90
+       flops stand within 10 um and the M1 and M2 rails between the M5
+       straps carry their current. Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``
        tree onto an unbuffered net of 159 clock pins at 2 ns of slew

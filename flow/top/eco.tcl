@@ -12,6 +12,9 @@
 source flow/top/load.tcl
 source flow/lib/corners.tcl
 source flow/lib/checks.tcl
+source flow/lib/clock_tree.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/clock_balance.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -66,6 +69,18 @@ summary $report "eco_in   slew and capacitance violators:\n$violators"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Clock balance on the extraction (clock_balance.tcl): the register groups
+# against the slice flops and shift mode's trees against the core tree, one
+# round, as the route stage does on the global routes. The new stages'
+# nets, and the nets that gained the loads of a stage taken out, are routed
+# again below.
+if {$::env(ECO_BALANCE)} {
+  balance_trunk_count
+  lassign [balance_groups_round eco_bal 1] lines moved
+  lassign [balance_shift_round eco_bal 1] shift_lines shift_moved
+  summary $report [join [concat $lines $shift_lines] "\n"]
 }
 
 # Slew: the driver of every net that has a pin over the limit is sized up
@@ -293,6 +308,18 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach name $::balance_touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  if {[$net getWire] ne "NULL"} {
+    puts "eco: net $name, whose loads the clock balance changed: wire destroyed"
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 summary $report "eco      [llength $changed] cells new or changed, $rerouted nets rerouted"

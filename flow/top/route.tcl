@@ -6,6 +6,8 @@ source flow/top/load.tcl
 source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock_tree.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/clock_balance.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -90,6 +92,35 @@ if {[llength $off_grid]} {
   error "route: [llength $off_grid] macro pins off the top's tracks: [lrange $off_grid 0 4]"
 }
 puts "route: every macro pin on the top's tracks"
+
+# ----------------------------------------------------------------------------
+# Slice edges on the layer above the slices
+# ----------------------------------------------------------------------------
+
+# The slices block M1 to M6 and the top runs M7 over them. In runs t23 and
+# t24 the router ran a net up a channel on the M7 track 64 nm inside slice
+# 5's west edge and dropped to M6 there, onto the slice's VSS strap: the
+# one short that the detailed route left, and the one that lvs found on
+# t24. A strip of SLICE_EDGE_KEEPOUT (layer and width in um) inside each
+# slice's west and east edges is blocked, so that a net coming down to a
+# slice pin leaves M7 in the channel.
+lassign $::env(SLICE_EDGE_KEEPOUT) keepout_layer keepout_um
+set layer [[[ord::get_db] getTech] findLayer $keepout_layer]
+if {$layer eq "NULL"} {
+  error "route: no layer $keepout_layer for the slice edge keepout"
+}
+set strip [ord::microns_to_dbu $keepout_um]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bf_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  odb::dbObstruction_create $block $layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  incr strips 2
+}
+puts "route: $strips strips of $keepout_um um blocked on $keepout_layer inside the slices' west and east edges"
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -342,11 +373,19 @@ proc mend_hold_endpoints {margin buffer setup_spare rounds} {
     }
     foreach item $pins {
       lassign $item pin hold
-      # Output ports are left to the port buffers
+      # An output port's buffer goes at the input of the port's driver, so
+      # that the port alone is delayed. In run t24 the ports were left out,
+      # and 87 lane outputs missed hold at FF, by up to 33.6 ps.
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || $db_pin eq ""} {
-        puts [format "route: %s hold %.1f ps is a port, not buffered" [get_full_name $pin] $hold]
-        continue
+        set bterm  [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        set driver [expr {$bterm eq "NULL" ? "NULL" : [balance_net_driver [$bterm getNet]]}]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver isDoNotTouch]} {
+          puts [format "route: %s hold %.1f ps is a port without a buffer to delay, not mended" [get_full_name $pin] $hold]
+          continue
+        }
+        set db_pin [$driver findITerm A]
+        set pin    [sta::find_pin [$driver getName]/A]
       }
       # At a slice pin the buffer stands at the pin, not at the slice's origin
       lassign [$db_pin getAvgXY] found x y
@@ -399,13 +438,49 @@ if {$repair ne "none"} {
     unset_case_analysis [lindex $item 0]
   }
   puts "route: [llength $held] inputs released from case analysis for repair: [lmap item $held {get_full_name [lindex $item 0]}]"
-  repair_design
+  # The repair works to a slew margin, and a wire length limit where one is
+  # given: in run t24, without them, the extraction found 136 pins over the
+  # 320 ps limit at SS, at the ends of nets of 160 to 210 um (x4 drivers up
+  # a channel to the spine) that the global routes' estimate had kept under
+  # it. With a limit of 120 um a trial of t24's route stage had not ended
+  # the repair's first iteration after 20 minutes: each repeater on a long
+  # wire had the global router route its dirty nets again.
+  set design_options [list -slew_margin $::env(GRT_SLEW_MARGIN_PCT)]
+  if {$::env(GRT_MAX_WIRE_UM) > 0} {
+    lappend design_options -max_wire_length $::env(GRT_MAX_WIRE_UM)
+  }
+  repair_design {*}$design_options
   foreach item $held {
     set_case_analysis [lindex $item 1] [lindex $item 0]
   }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_design.rpt
+
+  # Clock balance on the global routes (clock_balance.tcl): the register
+  # groups against the slice flops, and in shift mode the register and
+  # reference trees against the core tree, in rounds, each followed by an
+  # incremental global route of the changed nets. repair_design has by now
+  # buffered the scan clock's nets, which the shift trees' balance counts.
+  balance_trunk_count
+  set_propagated_clock [get_clocks core_clk]
+  estimate_parasitics -global_routing
+  for {set round 1} {$round <= $::env(GRT_BALANCE_ROUNDS)} {incr round} {
+    lassign [balance_groups_round balance$round 1] lines moved
+    lassign [balance_shift_round balance$round 1] shift_lines shift_moved
+    summary $report [join [concat $lines $shift_lines] "\n"]
+    if {$moved + $shift_moved == 0} {
+      break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_balance$round.rpt
+    estimate_parasitics -global_routing
+  }
+  lassign [balance_groups_round balanced 0] lines
+  lassign [balance_shift_round balanced 0] shift_lines
+  summary $report [join [concat $lines $shift_lines] "\n"]
+  summary $report [block_insertion_lines balanced core_clk $::env(SLICE_BUDGET_PS)]
 
   if {$repair eq "full"} {
     estimate_parasitics -global_routing

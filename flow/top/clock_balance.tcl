@@ -1,0 +1,398 @@
+# ============================================================================
+# clock_balance.tcl : balance of the top's clock trees on routed estimates
+# ============================================================================
+#
+# The tree stage balances the register groups of the core trunk and the
+# shift mode's trees on placement estimates. The global routes and the
+# route stage's repair change both: in run t24 the groups' mean arrivals
+# moved by -61.5 to +78.7 ps from the tree stage's figures to the
+# extraction, the flops spread 107 ps at the tree stage and 215 ps
+# extracted, and shift hold went from +15.1 ps to -255.4 ps at FF between
+# the register and core trees, after repair_design had buffered the long
+# scan_clk wire to the register tree's mux. The procedures here measure the
+# groups and the trees again on whatever parasitics are loaded (global
+# routes or extraction) and move delay stages to match, with the same
+# delay cells that the tree stage uses. The caller routes the changed nets
+# again between rounds.
+#
+# Needs clock_trunk.tcl (trunk_add_stage, trunk_remove_stage, trunk_buffer)
+# and a propagated core_clk.
+
+proc balance_net_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The trunk's cell names run on from the highest number in the database
+proc balance_trunk_count {} {
+  global trunk_count
+  set trunk_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_trunk_0*(\d+)$} [$inst getName] -> number]} {
+      set trunk_count [expr {max($trunk_count, $number)}]
+    }
+  }
+  return $trunk_count
+}
+
+# Register groups of the core trunk: each chain of delay stages whose first
+# stage a trunk cell drives, as the tree stage built them. The group net is
+# the last stage's output. Stages that a leaf drives (forwarded clocks,
+# delay at a clock gate's pin) start no group.
+proc balance_groups {} {
+  set delay $::env(TRUNK_DELAY_BUFFER)
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_trunk_* [$inst getName]] || [[$inst getMaster] getName] ne $delay} {
+      continue
+    }
+    set driver [balance_net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match clock_trunk_* [$driver getName]] || \
+        [[$driver getMaster] getName] eq $delay} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set output [[[lindex $chain end] findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match clock_trunk_* [[lindex $loads 0] getName]] && \
+          [[[lindex $loads 0] getMaster] getName] eq $delay} {
+        lappend chain [lindex $loads 0]
+        continue
+      }
+      break
+    }
+    set net [[[lindex $chain end] findITerm Y] getNet]
+    lappend groups [dict create chain $chain net $net name [$net getName]]
+  }
+  if {![llength $groups]} {
+    error "clock_balance: no register group on the trunk"
+  }
+  return [lsort -command {apply {{a b} {string compare [dict get $a name] [dict get $b name]}}} $groups]
+}
+
+# Clock pins of the scan flops below a clock net, through buffers,
+# inverters and clock gates; hardened blocks and latches are left out
+proc balance_registers {net} {
+  set pins {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set name   [$master getName]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SI] ne "NULL"} {
+        lappend pins [sta::find_pin [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean late arrival (the slow corner) and early arrival (the fast corner)
+# over pins, ps; an error where the clock reaches none of them
+proc balance_mean {pins what} {
+  set late  0.0
+  set early 0.0
+  set count 0
+  foreach pin $pins {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {![string is double -strict $max] || ![string is double -strict $min] || \
+        abs($max) > 1e6 || abs($min) > 1e6} {
+      continue
+    }
+    set late  [expr {$late + $max}]
+    set early [expr {$early + $min}]
+    incr count
+  }
+  if {!$count} {
+    error "clock_balance: the clock reaches none of the [llength $pins] registers of $what"
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}] $count]
+}
+
+# Where the slices' flops see the clock: the mean arrival at the slice
+# pins plus the slice's own latency from its view, at each corner
+proc balance_slice_target {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $::env(CLOCK_PORT_SLICE)] ne "NULL"} {
+      lappend pins [sta::find_pin [$inst getName]/$::env(CLOCK_PORT_SLICE)]
+    }
+  }
+  lassign [balance_mean $pins "the slice pins"] late early
+  set slow [slice_clock_latency $::env(SLICE_SS_LIB) $::env(CLOCK_PORT_SLICE)]
+  set fast [slice_clock_latency $::env(SLICE_FF_LIB) $::env(CLOCK_PORT_SLICE)]
+  return [list [expr {$late + $slow}] [expr {$early + $fast}] $late $early]
+}
+
+# One round over the register groups: each group's flops against the slice
+# flops, the shortfall taken as the mean of the two corners' and met with
+# whole stages at the mean of the chain's stage delay at the two corners.
+# With apply 0 the round only reports. Returns the report lines and the
+# count of stages added and removed.
+proc balance_groups_round {label apply} {
+  lassign [balance_slice_target] target_late target_early pin_late pin_early
+  set lines [list [format "%-8s slice pins SS %.1f FF %.1f ps, flop target SS %.1f FF %.1f ps" \
+    $label $pin_late $pin_early $target_late $target_early]]
+  set changed 0
+  set worst 0.0
+  set new_cells {}
+  foreach group [balance_groups] {
+    set pins [balance_registers [dict get $group net]]
+    if {![llength $pins]} {
+      continue
+    }
+    lassign [balance_mean $pins [dict get $group name]] late early count
+    set chain [dict get $group chain]
+    set first [sta::find_pin [[lindex $chain 0] getName]/A]
+    set last  [sta::find_pin [[lindex $chain end] getName]/Y]
+    set stage_late  [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / [llength $chain]}]
+    set stage_early [expr {([get_property $last arrival_min_rise] - [get_property $first arrival_min_rise]) / [llength $chain]}]
+    set short [expr {(($target_late - $late) + ($target_early - $early)) / 2.0}]
+    set worst [expr {max($worst, abs($short))}]
+    set add   [expr {int(round(2.0 * $short / ($stage_late + $stage_early)))}]
+    if {$add < 0 && [llength $chain] + $add < 1} {
+      set add [expr {1 - [llength $chain]}]
+    }
+    lappend lines [format "%-8s group %-34s %5d flops SS %6.1f FF %6.1f ps, %2d stages of %4.1f/%4.1f ps, off %+6.1f ps, change %+d" \
+      $label [dict get $group name] $count $late $early [llength $chain] $stage_late $stage_early [expr {-$short}] \
+      [expr {$apply ? $add : 0}]]
+    if {!$apply || $add == 0} {
+      continue
+    }
+    # The tap net gains the loads of a stage taken out, so its routes are
+    # no longer whole
+    set tap_net [[[lindex $chain 0] findITerm A] getNet]
+    lappend ::balance_touched_nets [$tap_net getName]
+    # The chain's cells are kept from repair since the tree stage, and a
+    # kept cell's pins cannot be moved (ODB-0370), so the chain and the
+    # other loads of its tap net are released for the edit and kept again
+    # after it
+    set released {}
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        lappend released [[$iterm getInst] getName]
+      }
+    }
+    foreach inst $chain {
+      if {[$inst isDoNotTouch]} {
+        lappend released [$inst getName]
+      }
+    }
+    foreach name $released {
+      [[ord::get_db_block] findInst $name] setDoNotTouch 0
+    }
+    for {set count 0} {$count < abs($add)} {incr count} {
+      set group [expr {$add > 0 ? [trunk_add_stage $group] : [trunk_remove_stage $group]}]
+    }
+    foreach name $released {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+      }
+    }
+    if {$add > 0} {
+      lappend new_cells {*}[lrange [dict get $group chain] 0 [expr {$add - 1}]]
+    }
+    incr changed [expr {abs($add)}]
+  }
+  # New stages are joined to the supplies before they are kept from repair,
+  # since global_connect passes over cells that are kept
+  if {[llength $new_cells]} {
+    global_connect
+    foreach inst $new_cells {
+      $inst setDoNotTouch 1
+    }
+  }
+  lappend lines [format "%-8s groups: largest offset %.1f ps, %d stages moved" $label $worst $changed]
+  return [list $lines $changed]
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode's trees
+# ----------------------------------------------------------------------------
+
+# The mux input that a port reaches, through buffers and inverters
+proc balance_scan_input {mux port} {
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return $iterm
+        }
+      }
+      set driver [balance_net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  error "clock_balance: no input of [$mux getName] is reached from $port"
+}
+
+# One round over the shift mode's trees. In the functional session the
+# scan mode is set for the round and a clock on the scan clock port is
+# propagated through the muxes, so that the trees' registers see it as in
+# shift mode; both are taken back afterwards. The first mux's tree is the
+# reference, and each other tree's chain of delay cells at its scan input
+# gains or loses cells to meet it, at the mean of the chain cells' delay
+# at the two corners. Returns the report lines and the count of cells
+# added and removed.
+proc balance_shift_round {label apply} {
+  set block [ord::get_db_block]
+  set mode_port [get_ports $::env(SCAN_MODE_PORT)]
+  set scan_port $::env(SHIFT_CLOCK_PORT)
+  set_case_analysis 1 $mode_port
+  create_clock -name balance_scan_clk -period 100000 [get_ports $scan_port]
+  set_propagated_clock [get_clocks balance_scan_clk]
+
+  set muxes [env_list SHIFT_TREE_MUXES]
+  set lines {}
+  set changed 0
+  # Each tree's registers, mean arrivals and chain of delay cells ahead of
+  # its scan input, nearest to the mux first
+  set trees {}
+  foreach name $muxes {
+    set mux [$block findInst $name]
+    if {$mux eq "NULL"} {
+      error "clock_balance: no clock mux $name"
+    }
+    set pins [balance_registers [[$mux findITerm Y] getNet]]
+    lassign [balance_mean $pins "the tree below $name"] late early count
+    set input [balance_scan_input $mux $scan_port]
+    set cells {}
+    set net [$input getNet]
+    while {1} {
+      set driver [balance_net_driver $net]
+      if {$driver eq "NULL" || ![string match shift_delay_* [$driver getName]]} {
+        break
+      }
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set cell_late  ""
+    set cell_early ""
+    if {[llength $cells]} {
+      set out [sta::find_pin [[lindex $cells 0] getName]/Y]
+      set in  [sta::find_pin [[lindex $cells end] getName]/A]
+      set cell_late  [expr {([get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]) / [llength $cells]}]
+      set cell_early [expr {([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]) / [llength $cells]}]
+    }
+    lappend trees [dict create name $name mux $mux input $input cells $cells count $count \
+      late $late early $early cell_late $cell_late cell_early $cell_early]
+  }
+  # A tree without delay cells is planned with the mean cell delay of the
+  # chains that have them (run t25's register tree needed none at the tree
+  # stage)
+  set known [lsearch -all -inline -not [lmap tree $trees {dict get $tree cell_late}] ""]
+  set known_early [lsearch -all -inline -not [lmap tree $trees {dict get $tree cell_early}] ""]
+  if {![llength $known]} {
+    error "clock_balance: no delay cell ahead of any shift tree's mux to measure"
+  }
+  set mean_late  [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
+  set mean_early [expr {[tcl::mathop::+ {*}$known_early] / [llength $known_early]}]
+
+  set reference [lindex $trees 0]
+  set target_late  [dict get $reference late]
+  set target_early [dict get $reference early]
+  lappend lines [format "%-8s shift tree %-24s %5d flops SS %6.1f FF %6.1f ps (reference)" \
+    $label [dict get $reference name] [dict get $reference count] $target_late $target_early]
+  set plan {}
+  foreach tree [lrange $trees 1 end] {
+    dict with tree {}
+    if {$cell_late eq ""} {
+      set cell_late  $mean_late
+      set cell_early $mean_early
+    }
+    set short [expr {(($target_late - $late) + ($target_early - $early)) / 2.0}]
+    set add   [expr {int(round(2.0 * $short / ($cell_late + $cell_early)))}]
+    if {$add < 0 && [llength $cells] + $add < 0} {
+      set add [expr {-[llength $cells]}]
+    }
+    if {[llength $cells] + $add > $::env(SHIFT_DELAY_MAX)} {
+      error "clock_balance: $name needs [expr {[llength $cells] + $add}] delay cells, more than $::env(SHIFT_DELAY_MAX)"
+    }
+    lappend lines [format "%-8s shift tree %-24s %5d flops SS %6.1f FF %6.1f ps, %2d cells of %4.1f/%4.1f ps, off %+6.1f ps, change %+d" \
+      $label $name $count $late $early [llength $cells] $cell_late $cell_early [expr {-$short}] \
+      [expr {$apply ? $add : 0}]]
+    lappend plan [list $mux $input $cells $add]
+  }
+  delete_clock [get_clocks balance_scan_clk]
+  set_case_analysis 0 $mode_port
+
+  if {$apply} {
+    foreach item $plan {
+      lassign $item mux input cells add
+      set pin_name "[$mux getName]/[[$input getMTerm] getName]"
+      lassign [$mux getLocation] x y
+      set tag [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
+      for {set index 0} {$index < $add} {incr index} {
+        set number [incr ::balance_shift_count]
+        insert_buffer -buffer_cell $::env(SHIFT_DELAY_BUFFER) -load_pins [get_pins $pin_name] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name shift_delay_${tag}_r$number -net_name shift_delay_net_${tag}_r$number
+      }
+      # A cell is taken out next to the mux: its input net takes its loads
+      for {set index 0} {$index < -$add} {incr index} {
+        set cell   [lindex $cells $index]
+        set input_net  [[$cell findITerm A] getNet]
+        set output_net [[$cell findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        lappend ::balance_touched_nets [$input_net getName]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+      }
+      incr changed [expr {abs($add)}]
+    }
+    if {$changed} {
+      global_connect
+    }
+  }
+  lappend lines [format "%-8s shift trees: %d delay cells moved" $label $changed]
+  return [list $lines $changed]
+}
+set ::balance_shift_count 0
+# Names of the nets whose loads the balance changed, for a caller that
+# routes them again (a name may since have gone with its net)
+set ::balance_touched_nets {}
