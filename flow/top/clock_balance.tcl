@@ -250,7 +250,7 @@ proc balance_scan_input {mux port} {
       continue
     }
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 40} {incr depth} {
+    for {set depth 0} {$depth < 400} {incr depth} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
           return $iterm
