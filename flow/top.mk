@@ -170,10 +170,15 @@ TOP_GRT_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_SL
 TOP_GRT_HOLD_SETUP_SPARE_PS ?= 20
 TOP_GRT_HOLD_ROUNDS  ?= 3
 # repair_design on the global routes: slew margin in percent of the limit
-# (run t24: 136 slew pins at SS on nets of 160 to 210 um that the estimate
-# kept under the limit) and the longest wire in um, 0 for none (a limit
-# made the repair reroute after every repeater, see route.tcl)
-TOP_GRT_SLEW_MARGIN_PCT ?= 20
+# and the longest wire in um, 0 for none. Each repeater that the repair
+# puts on a long wire has the global router route the dirty nets again,
+# over the whole grid: a limit of 120 um (trial on t24's tree database)
+# and a margin of 20% (run t25's first attempt) each held the repair in
+# its first iteration for over 10 minutes; t24, without them, repaired
+# 338 nets in one pass. The long nets' slews (run t24: 136 pins at SS on nets of
+# 160 to 210 um that the estimate kept under the limit) are left to the
+# ECO's driver sizing on the extraction.
+TOP_GRT_SLEW_MARGIN_PCT ?= 0
 TOP_GRT_MAX_WIRE_UM  ?= 0
 # Rounds of clock balance on the global routes (clock_balance.tcl), each
 # followed by an incremental global route; 0 leaves the tree stage's balance

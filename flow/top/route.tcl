@@ -438,13 +438,13 @@ if {$repair ne "none"} {
     unset_case_analysis [lindex $item 0]
   }
   puts "route: [llength $held] inputs released from case analysis for repair: [lmap item $held {get_full_name [lindex $item 0]}]"
-  # The repair works to a slew margin, and a wire length limit where one is
-  # given: in run t24, without them, the extraction found 136 pins over the
-  # 320 ps limit at SS, at the ends of nets of 160 to 210 um (x4 drivers up
-  # a channel to the spine) that the global routes' estimate had kept under
-  # it. With a limit of 120 um a trial of t24's route stage had not ended
-  # the repair's first iteration after 20 minutes: each repeater on a long
-  # wire had the global router route its dirty nets again.
+  # The repair works to a slew margin and a wire length limit where they
+  # are given (GRT_SLEW_MARGIN_PCT, GRT_MAX_WIRE_UM; see flow/top.mk for
+  # why both are 0 in the flow): in run t24 the extraction found 136 pins
+  # over the 320 ps limit at SS, at the ends of nets of 160 to 210 um (x4
+  # drivers up a channel to the spine) that the global routes' estimate
+  # had kept under it. Each repeater on a long wire has the global router
+  # route its dirty nets again, which made both settings far slower.
   set design_options [list -slew_margin $::env(GRT_SLEW_MARGIN_PCT)]
   if {$::env(GRT_MAX_WIRE_UM) > 0} {
     lappend design_options -max_wire_length $::env(GRT_MAX_WIRE_UM)
