@@ -181,4 +181,8 @@ clock branch sizing (r16) and the setup steps (r17); r16's figures are
 its final stage's, r17's hold column is sign-off's, and its whole
 sign-off run gives SIGNOFF PASS (``runs/r17_slice_eco.rst``). Run t24
 builds the top with the trunk's estimate set from t23's extraction and
-the shift-mode tree balance (``runs/t24_top_route.rst``).
+the shift-mode tree balance (``runs/t24_top_route.rst``); sign-off's lvs
+and IR on its layout are in ``runs/t24_top_signoff_pv.txt``. Run t24e
+tries the ECO's clock balance on t24's extraction without routing
+(``runs/t24e_eco_balance_trial.rst``); it has no row, since it makes no
+layout.

@@ -38,17 +38,21 @@ until they are routed and extracted again, and the tap nets lose theirs
 added). They show only that the edits connect and time. The ECO's
 result needs its detailed route and a new extraction.
 
-A limit of the delay cells shows in the figures before the edits: the
+A limit of the delay chains shows in the figures before the edits: the
 groups whose chains are long run at a different ratio of SS to FF delay
 than the slices. ``BUFx4_ASAP7_75t_L`` stages take 28 to 53 ps at SS and
-15 to 27 ps at FF (a ratio near 1.9), while the slice flops' target is
-788 ps at SS and 557 ps at FF (1.42). Group ``clock_trunk_051_net``, 15
-stages, reads 669 ps at SS and 370 ps at FF: its shortfall is 119 ps at
-SS and 186 ps at FF, and whole stages at the mean of the two corners
-overshoot at SS while they fall short at FF. Delay stages whose corner
-ratio follows the trunk and the slices (SLVT cells, as the trunk's) are
-the next step for the tree stage; the shift chains' ``BUFx2_ASAP7_75t_L``
-cells have the same limit.
+15 to 27 ps at FF in place (a ratio near 1.9), while the slice flops'
+target is 788 ps at SS and 557 ps at FF (1.42), since the trunk's and the
+slices' delays hold much wire, whose RC is the same at both corners.
+Group ``clock_trunk_051_net`` (27 flops behind 15 stages, hung at the
+trunk's corner near the root) reads 669 ps at SS and 370 ps at FF: its
+shortfall is 119 ps at SS and 186 ps at FF, and whole stages at the mean
+of the two corners overshoot at SS while they fall short at FF. Other
+cells do not cure this: the kit's tables at light load give SS to FF
+ratios of 1.70 to 1.76 for the LVT buffers, 1.60 to 1.67 for SLVT and
+1.86 to 1.90 for RVT. A group that needs many stages must instead hang
+further down the trunk, nearer its slices' delay; that is a change to
+the tree stage, not yet made.
 
 Report lines of the trial (``eco_bal`` before the edits, ``after``
 after them; ``off`` is the group's mean arrival less the target, the
