@@ -168,6 +168,7 @@ proc balance_groups_round {label apply} {
   set changed 0
   set worst 0.0
   set new_cells {}
+  set plan {}
   foreach group [balance_groups] {
     set pins [balance_registers [dict get $group net]]
     if {![llength $pins]} {
@@ -188,9 +189,15 @@ proc balance_groups_round {label apply} {
     lappend lines [format "%-8s group %-34s %5d flops SS %6.1f FF %6.1f ps, %2d stages of %4.1f/%4.1f ps, off %+6.1f ps, change %+d" \
       $label [dict get $group name] $count $late $early [llength $chain] $stage_late $stage_early [expr {-$short}] \
       [expr {$apply ? $add : 0}]]
-    if {!$apply || $add == 0} {
-      continue
+    if {$apply && $add != 0} {
+      lappend plan [list $group $add]
     }
+  }
+  # Every group is read before the first edit, so that no reading follows
+  # an edit whose nets have no parasitics yet
+  foreach item $plan {
+    lassign $item group add
+    set chain [dict get $group chain]
     # The tap net gains the loads of a stage taken out, so its routes are
     # no longer whole
     set tap_net [[[lindex $chain 0] findITerm A] getNet]
@@ -362,11 +369,26 @@ proc balance_shift_round {label apply} {
       set pin_name "[$mux getName]/[[$input getMTerm] getName]"
       lassign [$mux getLocation] x y
       set tag [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
+      # Cells are made in the database, as the trunk's are, not by
+      # insert_buffer: after the group edits the parasitics are not yet
+      # renewed, and the resizer's commands stop on that (EST-0104, run
+      # t25's third attempt)
+      set master [[ord::get_db] findMaster $::env(SHIFT_DELAY_BUFFER)]
+      if {$master eq "NULL"} {
+        error "clock_balance: no cell $::env(SHIFT_DELAY_BUFFER)"
+      }
       for {set index 0} {$index < $add} {incr index} {
         set number [incr ::balance_shift_count]
-        insert_buffer -buffer_cell $::env(SHIFT_DELAY_BUFFER) -load_pins [get_pins $pin_name] \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name shift_delay_${tag}_r$number -net_name shift_delay_net_${tag}_r$number
+        set cell [odb::dbInst_create $block $master shift_delay_${tag}_r$number]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net [odb::dbNet_create $block shift_delay_net_${tag}_r$number]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$cell findITerm A] connect $old_net
+        [$cell findITerm Y] connect $net
+        lappend ::balance_touched_nets [$old_net getName]
       }
       # A cell is taken out next to the mux: its input net takes its loads
       for {set index 0} {$index < -$add} {incr index} {

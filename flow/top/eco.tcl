@@ -71,18 +71,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock balance on the extraction (clock_balance.tcl): the register groups
-# against the slice flops and shift mode's trees against the core tree, one
-# round, as the route stage does on the global routes. The new stages'
-# nets, and the nets that gained the loads of a stage taken out, are routed
-# again below.
-if {$::env(ECO_BALANCE)} {
-  balance_trunk_count
-  lassign [balance_groups_round eco_bal 1] lines moved
-  lassign [balance_shift_round eco_bal 1] shift_lines shift_moved
-  summary $report [join [concat $lines $shift_lines] "\n"]
-}
-
 # Slew: the driver of every net that has a pin over the limit is sized up
 # by one step of its family (x1 to x2 and so on, same
 # function and flavour). repair_design does not serve here: on a routed
@@ -257,6 +245,19 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
 }
 
 global_route -start_incremental
+# Clock balance on the extraction (clock_balance.tcl): the register groups
+# against the slice flops and shift mode's trees against the core tree, one
+# round, as the route stage does on the global routes, inside the
+# incremental global route so that it routes the changed nets. The new
+# stages' nets, and the nets that gained the loads of a stage taken out,
+# are routed again in detail below.
+if {$::env(ECO_BALANCE)} {
+  balance_trunk_count
+  lassign [balance_groups_round eco_bal 1] lines moved
+  lassign [balance_shift_round eco_bal 1] shift_lines shift_moved
+  summary $report [join [concat $lines $shift_lines] "\n"]
+}
+
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
 summary $report "eco      [llength $mended] hold buffers at endpoints"
 
