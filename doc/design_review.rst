@@ -276,7 +276,22 @@ The cases are listed in the following table.
        slice's SS view, a gate group's stages follow its latest gate, the
        delay stages are legalised before each balance round, and the tree
        builder's copies of clock drivers lose their registers to the
-       original's tree. The balance reads SS alone.
+       original's tree. The tree stage's balance reads SS alone. The
+       route stage balances the groups again on the global routes, at the
+       mean of SS and FF, in two rounds with an incremental global route
+       each, and the ECO once on the extraction
+       (``flow/top/clock_balance.tcl``, run t25). On t24's flops the
+       global routes' estimate per group differs from the extraction by a
+       standard deviation of 23.4 ps once the common offset is taken out
+       (placement estimate: 26.7 ps), so the balance on the global routes
+       narrows the spread only in part, and the ECO's on the extraction
+       is the one that must hold. Trial t24e
+       (``runs/t24e_eco_balance_trial.rst``): on t24's extraction every
+       group is early against the slice flops by 4 to 153 ps; the LVT
+       delay stages run near 1.9 times slower at SS than at FF, the
+       slices' and trunk's paths 1.42 times, so a group behind many
+       stages cannot meet both corners and must hang further down the
+       trunk (not yet made).
      - Sign-off slack at SS and FF on the routed top, and the project's
        flat timing. Tree stage of t21: flops 604 to 711 ps (t15: 563 to
        945 ps), setup -169.6 ps at SS on an RTL path of about 1 ns in
@@ -364,7 +379,14 @@ The cases are listed in the following table.
        through delay chains at their muxes, balanced to the core tree's
        mean, and repairs every data input (run t24). The project's flat
        timing check still searches the chains alone in shift mode, which
-       is weaker than sign-off. Repair on the global routes reads the
+       is weaker than sign-off. The route stage's repair_design buffers
+       the long scan_clk wires (the functional mode does not time them):
+       the register tree's flops saw scan_clk about 90 ps earlier on t24's
+       extraction than at its tree stage, with the repair's buffers ahead
+       of the delay chain on the worst path; the route
+       stage now balances the shift trees again on the global routes after
+       that repair, and the ECO once on the extraction (run t25; trial
+       t24e: the register tree 118 ps early on t24's extraction). Repair on the global routes reads the
        functional mode alone; there hold is mended in bounded rounds of
        buffers at endpoints, scan inputs included, since
        ``repair_timing -hold`` did not end on the top (runs t21 to t23).
