@@ -20,6 +20,13 @@ and the search from a mux back to ``scan_clk`` gave up after 40 cells,
 fewer than the 38 delay cells, input buffer and repair buffers ahead of
 the reference tree's mux (now 400).
 
+The trial ran a second time on the ECO of commit 03dd816, where the
+balance stands inside the incremental global route after the slew
+sizing and makes the shift delay cells in the database: the same 20
+stages and 8 cells, the register tree read 121.0 ps early (the sizing
+had moved it by 3.3 ps), and the edits connect and time as before. The
+lines below are the first trial's.
+
 Results
 =======
 
