@@ -188,8 +188,8 @@ proc balance_groups_round {label apply} {
     }
     lappend lines [format "%-8s group %-34s %5d flops SS %6.1f FF %6.1f ps, %2d stages of %4.1f/%4.1f ps, off %+6.1f ps, change %+d" \
       $label [dict get $group name] $count $late $early [llength $chain] $stage_late $stage_early [expr {-$short}] \
-      [expr {$apply ? $add : 0}]]
-    if {$apply && $add != 0} {
+      [expr {$apply ? max($add, 0) : 0}]]
+    if {$apply && $add > 0} {
       lappend plan [list $group $add]
     }
   }
@@ -220,8 +220,39 @@ proc balance_groups_round {label apply} {
     foreach name $released {
       [[ord::get_db_block] findInst $name] setDoNotTouch 0
     }
-    for {set count 0} {$count < abs($add)} {incr count} {
-      set group [expr {$add > 0 ? [trunk_add_stage $group] : [trunk_remove_stage $group]}]
+    # Stages go in by insert_buffer ahead of the chain's first stage and
+    # the tree builder's copies of it, as trunk_add_stage places them. The
+    # resizer keeps the estimate whole around its own edits, while an edit
+    # in the database behind an estimate leaves it stale, and the next
+    # repair then stops (EST-0104, run t25's fourth attempt). Stages are
+    # only added here: a group over its target keeps its chain, and the
+    # report shows by how much.
+    if {$add > 0} {
+      set first [lindex $chain 0]
+      lassign [trunk_center [$first findITerm A]] x y
+      for {set count 0} {$count < $add} {incr count} {
+        set loads {}
+        foreach iterm [$tap_net getITerms] {
+          set name [[$iterm getInst] getName]
+          if {[$iterm isInputSignal] && ($name eq [$first getName] || [string match "clone_*_[$first getName]" $name])} {
+            lappend loads [sta::find_pin $name/[[$iterm getMTerm] getName]]
+          }
+        }
+        set name [format "clock_trunk_%03d" [incr ::trunk_count]]
+        insert_buffer -buffer_cell $::env(TRUNK_DELAY_BUFFER) -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the name, so the new stage is
+        # found as the driver of the old first stage
+        set old_first $first
+        set first [balance_net_driver [[$old_first findITerm A] getNet]]
+        if {$first eq "NULL" || $first eq $old_first || ![string match ${name}* [$first getName]]} {
+          error "clock_balance: insert_buffer made no $name ahead of [dict get $group name]"
+        }
+        [[$first findITerm Y] getNet] setSigType CLOCK
+        lappend new_cells $first
+      }
+      incr changed $add
     }
     foreach name $released {
       set inst [[ord::get_db_block] findInst $name]
@@ -229,10 +260,6 @@ proc balance_groups_round {label apply} {
         $inst setDoNotTouch 1
       }
     }
-    if {$add > 0} {
-      lappend new_cells {*}[lrange [dict get $group chain] 0 [expr {$add - 1}]]
-    }
-    incr changed [expr {abs($add)}]
   }
   # New stages are joined to the supplies before they are kept from repair,
   # since global_connect passes over cells that are kept
@@ -357,7 +384,7 @@ proc balance_shift_round {label apply} {
     }
     lappend lines [format "%-8s shift tree %-24s %5d flops SS %6.1f FF %6.1f ps, %2d cells of %4.1f/%4.1f ps, off %+6.1f ps, change %+d" \
       $label $name $count $late $early [llength $cells] $cell_late $cell_early [expr {-$short}] \
-      [expr {$apply ? $add : 0}]]
+      [expr {$apply ? max($add, 0) : 0}]]
     lappend plan [list $mux $input $cells $add]
   }
   delete_clock [get_clocks balance_scan_clk]
@@ -369,43 +396,15 @@ proc balance_shift_round {label apply} {
       set pin_name "[$mux getName]/[[$input getMTerm] getName]"
       lassign [$mux getLocation] x y
       set tag [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
-      # Cells are made in the database, as the trunk's are, not by
-      # insert_buffer: after the group edits the parasitics are not yet
-      # renewed, and the resizer's commands stop on that (EST-0104, run
-      # t25's third attempt)
-      set master [[ord::get_db] findMaster $::env(SHIFT_DELAY_BUFFER)]
-      if {$master eq "NULL"} {
-        error "clock_balance: no cell $::env(SHIFT_DELAY_BUFFER)"
-      }
+      # Cells go in by insert_buffer, which keeps the estimate whole (see
+      # the groups above); cells are only added
       for {set index 0} {$index < $add} {incr index} {
         set number [incr ::balance_shift_count]
-        set cell [odb::dbInst_create $block $master shift_delay_${tag}_r$number]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set net [odb::dbNet_create $block shift_delay_net_${tag}_r$number]
-        set old_net [$input getNet]
-        $input disconnect
-        $input connect $net
-        [$cell findITerm A] connect $old_net
-        [$cell findITerm Y] connect $net
-        lappend ::balance_touched_nets [$old_net getName]
+        insert_buffer -buffer_cell $::env(SHIFT_DELAY_BUFFER) -load_pins [get_pins $pin_name] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name shift_delay_${tag}_r$number -net_name shift_delay_net_${tag}_r$number
       }
-      # A cell is taken out next to the mux: its input net takes its loads
-      for {set index 0} {$index < -$add} {incr index} {
-        set cell   [lindex $cells $index]
-        set input_net  [[$cell findITerm A] getNet]
-        set output_net [[$cell findITerm Y] getNet]
-        foreach iterm [$output_net getITerms] {
-          if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input_net
-          }
-        }
-        lappend ::balance_touched_nets [$input_net getName]
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $output_net
-      }
-      incr changed [expr {abs($add)}]
+      incr changed [expr {max($add, 0)}]
     }
     if {$changed} {
       global_connect

@@ -462,25 +462,22 @@ if {$repair ne "none"} {
   # reference trees against the core tree, in rounds, each followed by an
   # incremental global route of the changed nets. repair_design has by now
   # buffered the scan clock's nets, which the shift trees' balance counts.
-  # Each edit stands inside an incremental global route, which routes the
-  # nets that it changes; every reading follows a fresh estimate.
+  # The edits go in by insert_buffer, which routes the changed nets
+  # globally itself; legalisation follows each round inside an incremental
+  # global route, and every reading follows a fresh estimate.
   balance_trunk_count
   estimate_parasitics -global_routing
   for {set round 1} {$round <= $::env(GRT_BALANCE_ROUNDS)} {incr round} {
-    global_route -start_incremental
     lassign [balance_groups_round balance$round 1] lines moved
-    detailed_placement
-    global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_balance$round.rpt
-    estimate_parasitics -global_routing
-    global_route -start_incremental
     lassign [balance_shift_round balance$round 1] shift_lines shift_moved
-    detailed_placement
-    global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_shift$round.rpt
-    estimate_parasitics -global_routing
     summary $report [join [concat $lines $shift_lines] "\n"]
     if {$moved + $shift_moved == 0} {
       break
     }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_balance$round.rpt
+    estimate_parasitics -global_routing
   }
   lassign [balance_groups_round balanced 0] lines
   lassign [balance_shift_round balanced 0] shift_lines
