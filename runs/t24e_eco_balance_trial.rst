@@ -25,7 +25,10 @@ balance stands inside the incremental global route after the slew
 sizing and makes the shift delay cells in the database: the same 20
 stages and 8 cells, the register tree read 121.0 ps early (the sizing
 had moved it by 3.3 ps), and the edits connect and time as before. The
-lines below are the first trial's.
+lines below are the first trial's. A third time, on commit 3fbad7f's
+ECO, where the stages and cells go in by ``insert_buffer`` and are only
+added (see run t25): the same 20 stages and 8 cells, and the same
+readings after the edits.
 
 Results
 =======
