@@ -37,10 +37,15 @@ Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r17 and its whole sign-off
 run, built by the flow of commit 6857ffa (its stages up to the route
 stage are r15's, whose flow for them is unchanged since e1a3ce1). Run
-t24 builds the top to GDS on the current RTL and flow (commit
-c789f86) with r14's routed slice views. The testbench figures are
-from runs m11 and m12. CI (`.ci/run` in a clean clone with an empty
-HOME) is given below the lists.
+t24 is the last top built to GDS (commit c789f86, r14's routed slice
+views); sign-off's lvs and IR ran on it this time
+(`runs/t24_top_signoff_pv.txt`). Run t25 builds the top on r17's views
+with the flow of commit 3fbad7f; its figures here are those of its tree
+stage and of its route stage's clock balance on the global routes
+(`runs/t25_top_route.rst`): its repair, detailed route and final stage
+had not ended when these figures were written. The testbench figures
+are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
+empty HOME) is given below the lists.
 
 Closed:
 - the slice is signed off on the current flow: the whole sign-off run of
@@ -79,46 +84,62 @@ Closed:
 - the slice's clock pin stands on its east face at mid-height and the
   top's global route converges with the new power grid, the true slice
   abstract and the PLL ring's corridors (runs r14, t22 to t24);
+- the true slice abstract (review finding F7): sign-off's lvs on t24
+  finds none of t15's shorts among slice pins (one other short stands,
+  see below); VDD's static drop at the top passes at 0.86% (t24);
+- the clock balance follows the routes (findings F2, F5): the route
+  stage balances the register groups against the slice flops and shift
+  mode's trees against the core tree again on the global routes, and
+  the ECO does so once on the extraction (`flow/top/clock_balance.tcl`).
+  In t25 the groups went from up to 133.1 ps off their target to
+  12.9 ps, the shift trees to within 6.3 ps of the core tree (the
+  register tree had been 184 ps early once repair_design buffered its
+  scan_clk wire), and the flops' spread on the global routes from 189
+  to 141 ps. Trial t24e ran the ECO's balance on t24's extraction
+  without routing (`runs/t24e_eco_balance_trial.rst`);
 - the project's own checks include the PLL ring (run t16), the hand-off
   views (run h01), the port paths and the status counters' proof, each
   seen failing on planted faults; `make handoff` writes the top's views
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing (run t24, sign-off's partial run,
-  `runs/t24_top_signoff.txt`): setup -214.0 ps at SS, hold -85.1 ps at
-  FF, output hold -33.6 ps on lane outputs (the route stage's hold mend
-  skips ports) and shift hold -255.4 ps at FF between the register and
-  core trees, whose balance holds at the tree stage only. The estimate now brackets the extraction
-  at the slice pins (tree stage 10% early, global routes 8% late, against
-  25% and 13% early in t23), but the flops spread 107 ps at the tree
-  stage, 224 ps on the global routes and 215 ps extracted: the register
-  groups are balanced on placement estimates of their own trees, which
-  the routed leaves do not keep (review findings F1, F2). On the global
-  routes, repair left setup at -72.3 ps and hold at -65.3 ps. The next
-  step is to balance the groups on global-routed clock nets. The router
-  left 2 markers, t23's short of a signal net with VSS on M6 at slice
-  5's edge. The top's ECO stage has not run on a routed top;
+- the top's timing. Routed and extracted, t24 reads setup -214.0 ps at
+  SS, hold -85.1 ps at FF, output hold -33.6 ps on lane outputs and
+  shift hold -255.4 ps at FF (`runs/t24_top_signoff.txt`). t25's route
+  stage balances the trees on the global routes; its repair, detailed
+  route, extraction and sign-off had not ended when these figures were
+  written. On t24's flops the global routes' estimate per register group
+  differs from the extraction by 23.4 ps (standard deviation), so the
+  balance that must hold is the ECO's on the extraction, which has not
+  yet run with its detailed route (`make top-eco`). Two groups with long
+  LVT delay chains cannot meet both corners (t25: 70 ps late at SS and
+  87 to 96 ps early at FF), since the chains slow down twice from FF to
+  SS and the slices' paths 1.42 times; they must hang further down the
+  trunk (review finding F2);
+- electrical: 136 pins over the slew limit at SS on long signal nets
+  (t24), which the global routes' estimate keeps under the limit; a slew
+  margin or a wire length limit on repair_design there made it route
+  again after every repeater and stall (t25's attempts), so they go to
+  the ECO's driver sizing;
+- lvs on t24: one short, a net that drops from M7 to M6 64 nm inside
+  slice 5's west edge onto the slice's VSS strap, the detailed route's
+  one standing marker in t23 and t24; t25's route stage blocks M7 in a
+  0.15 um strip inside each slice edge, not yet routed;
+- IR on t24: VSS 1.24% against 1%, at a register group's tap where 17
+  delay stages and 90 flops stand within 10 um of each other and the M1
+  and M2 rails between the M5 straps carry their current;
+- clocks on t24: port registers up to 88.7 ps from their mean at SS
+  against 47 ps, 28 clock pins over 60 ps of slew at TT;
 - clock insertion (R6): the slice pins at 535 to 574 ps extracted in t24
   (494 to 528 ps in t23, whose trunk had double width and spacing)
   against 370 ps, after four attempts (t18 to t20, t22), limited by the
   trunk from the PLL corner to the farthest tap; the slice's own tree
   reaches its flops at 290 ps against 225 ps (r17);
-- the top's sign-off: partial runs only. t24's
-  (`runs/t24_top_signoff.txt`): parasitics and crossings pass, slack and
-  electrical fail (136 pins over the slew limit at SS, the worst 486 ps
-  on a long signal net), and so do clocks (port registers up to 88.7 ps
-  from their mean at SS against 47 ps, 28 clock pins over 60 ps of slew
-  at TT). t23's
-  (`runs/t23_top_signoff.txt`): size, structure, equivalence, placement,
-  grid, power, parasitics and corners pass. An lvs run on t23 was killed for want of memory at
-  27 GB beside t24's detailed route, so the top's lvs, IR, clocks and drc
-  still have not run on a current layout; they need the machine to
-  themselves. Flat timing and insertion were not run on t23 or t24;
+- the top's sign-off: partial runs only (t23, t24); drc, flat timing and
+  insertion have not run on t23, t24 or t25;
 - the hand-off views in `views/bf_top/` and the integration notes'
-  figures are those of t15 (run h01); the top has not yet been built on
-  r17's views, and the release run and release 1.0 wait for a
-  signed-off top.
+  figures are those of t15 (run h01), and the release run and release
+  1.0 wait for a signed-off top.
 
 CI passed all eight steps on e96a567; the commits after it change
 documents, records and the pending list only.
@@ -131,7 +152,7 @@ in the following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 941.18 ps, SS, 5% OCV, 30 ps uncertainty, within 5% | slice -23.1 ps; top +0.4 ps | r06, t23 |
-| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -51.3 ps at the tree stage, -72.3 ps on the global routes after repair, -214.0 ps routed (final stage's extraction) | r17, t24 |
+| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -41.6 ps at the tree stage (t25), -72.3 ps on the global routes after repair and -214.0 ps routed (t24, final stage's extraction) | r17, t25, t24 |
 | Hold | met at every corner | slice routed: +2.8 ps at FF (sign-off); top routed: -85.1 ps at FF (final stage's extraction) | r17, t24 |
 | Lanes per slice | 3 or 4, nearest 27,000 cells | 3 (37,093 cells with 4, 35,621 with 3) | r01 |
 | Symbol latency | at most 26,000 cycles with 3 lanes | 22,744 cycles, judged by the bench | m08 `test=workload` |
@@ -144,7 +165,7 @@ in the following table.
 | Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | tree stage 497 to 513 ps, routed 535 to 574 ps to the slice pins, flops up to 864 ps (t24, final stage); in the slice 290 ps (r17); routed flat 991.4 ps (t15) | t24, r17, t15 |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 504 to 519 ps at the tree stage (t25); routed 535 to 574 ps to the slice pins, flops up to 864 ps (t24, final stage); in the slice 290 ps (r17); routed flat 991.4 ps (t15) | t25, t24, r17, t15 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 with 0 markers left by the router; top M1-M7 with 2 (one short at slice 5's edge) | r17, t24 |
