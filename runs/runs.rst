@@ -62,6 +62,7 @@ t23     top      global route      -19.5     --          --           0         
 r16     slice    ECO route, GDS    -1.5      -0.002      +4.1         --        0        7,610
 r17     slice    ECO route, GDS    +10.7     0.0         +2.8         --        0        7,610
 t24     top      GDS               -214.0    -14.4       -85.1        0         2        9,327
+t25     top      global route      -386.1    -77.7       -162.7       0         --       --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -186,3 +187,7 @@ and IR on its layout are in ``runs/t24_top_signoff_pv.txt``. Run t24e
 tries the ECO's clock balance on t24's extraction without routing
 (``runs/t24e_eco_balance_trial.rst``); it has no row, since it makes no
 layout.
+
+Run t25 builds the top on r17's routed slice views, with the clock
+balance on the global routes; its row gives the global routes before
+any repair, and its record the balance (``runs/t25_top_route.rst``).
