@@ -87,8 +87,8 @@ Closed:
 - the true slice abstract (review finding F7): sign-off's lvs on t24
   finds none of t15's shorts among slice pins (one other short stands,
   see below); VDD's static drop at the top passes at 0.86% (t24);
-- the clock balance follows the routes (findings F2, F5): the route
-  stage balances the register groups against the slice flops and shift
+- the clock balance follows the global routes (part of findings F2 and
+  F5; the extraction's balance is open, below): the route stage balances the register groups against the slice flops and shift
   mode's trees against the core tree again on the global routes, and
   the ECO does so once on the extraction (`flow/top/clock_balance.tcl`).
   In t25 the groups went from up to 133.1 ps off their target to
