@@ -105,6 +105,14 @@ at SS and 87 to 96 ps early at FF. They must hang further down the
 trunk; the route stage's setup and hold repair works on what this
 leaves.
 
+Setup repair on the global routes (after the balance) ended on its own
+after 2,037 passes with the worst endpoint at -61.2 ps
+(``u_slice6/lane_ready``) and 34.4 ns of total negative slack; t24's
+ended at -72.3 ps and 4.7 ns. The balance moved the flops' mean from
+845 to 884 ps at SS to meet the slice flops, which takes setup from the
+paths into the slices; the hold mend followed. (From the stage's log;
+its summary lines were not yet written.)
+
 Report lines of the route stage (``route.rpt``; ``off`` is a group's
 mean arrival less its target, the mean of the two corners)::
 
