@@ -109,8 +109,10 @@ Setup repair on the global routes (after the balance) ended on its own
 after 2,037 passes with the worst endpoint at -61.2 ps
 (``u_slice6/lane_ready``) and 34.4 ns of total negative slack; t24's
 ended at -72.3 ps and 4.7 ns. The balance moved the flops' mean from
-845 to 884 ps at SS to meet the slice flops, which takes setup from the
-paths into the slices; the hold mend followed. (From the stage's log;
+845 to 884 ps at SS to meet the slice flops; the worst endpoints are
+slice inputs, whose setup a later launch shortens, which would account
+for the larger total (not analysed path by path). The hold mend
+followed. (From the stage's log;
 its summary lines were not yet written.)
 
 Report lines of the route stage (``route.rpt``; ``off`` is a group's
