@@ -135,8 +135,14 @@ Open (each row in `signoff/pending`):
   against 370 ps, after four attempts (t18 to t20, t22), limited by the
   trunk from the PLL corner to the farthest tap; the slice's own tree
   reaches its flops at 290 ps against 225 ps (r17);
-- the top's sign-off: partial runs only (t23, t24); drc, flat timing and
-  insertion have not run on t23, t24 or t25;
+- the top's sign-off: partial runs only (t23, t24); drc has not run on
+  a current top. The project's flat timing and clock insertion checks
+  ran on t24 with r14's slice (`runs/t24_own_checks.txt`): func setup
+  -312.5 ps at SS on `rst_n` into the core reset synchroniser under its
+  `set_max_delay` (not analysed further), func hold -85.1 ps at FF,
+  shift hold -104.6 ps at FF, `east_clk` 86.8 ps before the port
+  registers' mean at FF, and 870.5 ps to the latest flop against
+  595 ps flat;
 - the hand-off views in `views/bf_top/` and the integration notes'
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
