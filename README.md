@@ -171,7 +171,7 @@ in the following table.
 | Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 504 to 519 ps at the tree stage (t25); routed 535 to 574 ps to the slice pins, flops up to 864 ps (t24, final stage); in the slice 290 ps (r17); routed flat 991.4 ps (t15) | t25, t24, r17, t15 |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 504 to 519 ps at the tree stage (t25); routed 535 to 574 ps to the slice pins, flops up to 864 ps (t24, final stage); in the slice 290 ps (r17); routed flat 870.5 ps (t24 with r14's slice, `make check-clock-insertion`) | t25, t24, r17 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 with 0 markers left by the router; top M1-M7 with 2 (one short at slice 5's edge) | r17, t24 |
