@@ -330,8 +330,11 @@ The cases are listed in the following table.
        mean. Tree stage of t21: 616 port registers at 630 to 683 ps
        (mean 662 ps), ``west_clk`` 656 ps and ``east_clk`` 688 ps. Run
        t15, flat: ``west_clk`` +97.1 ps and ``east_clk`` -46.2 ps from
-       the mean at SS, -64.3 ps through the slice pins at FF. Open,
-       pending rows ``bf_top:clocks`` and ``flat_timing``.
+       the mean at SS, -64.3 ps through the slice pins at FF. Run t24,
+       flat with r14's slice (``runs/t24_own_checks.txt``): ``west_clk``
+       +15.4 ps and ``east_clk`` -15.7 ps at SS, +44.3 and -86.8 ps at
+       FF, -26.2 ps of hold through the slice pins at FF. Open, pending
+       rows ``bf_top:clocks`` and ``flat_timing``.
    * - F4
      - An input port drives a clock-gate enable. ``lane7_tready`` reaches
        the gate of the port register of lane 7's skid buffer, -334 ps on
