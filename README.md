@@ -138,8 +138,9 @@ Open (each row in `signoff/pending`):
 - the top's sign-off: partial runs only (t23, t24); drc has not run on
   a current top. The project's flat timing and clock insertion checks
   ran on t24 with r14's slice (`runs/t24_own_checks.txt`): func setup
-  -312.5 ps at SS on `rst_n` into the core reset synchroniser under its
-  `set_max_delay` (not analysed further), func hold -85.1 ps at FF,
+  -312.5 ps at SS on sign-off's worst path, into slice 7, whose flops
+  see the clock 135 ps before the launching bus stage, func hold
+  -85.1 ps at FF,
   shift hold -104.6 ps at FF, `east_clk` 86.8 ps before the port
   registers' mean at FF, and 870.5 ps to the latest flop against
   595 ps flat;
