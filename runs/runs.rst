@@ -62,7 +62,7 @@ t23     top      global route      -19.5     --          --           0         
 r16     slice    ECO route, GDS    -1.5      -0.002      +4.1         --        0        7,610
 r17     slice    ECO route, GDS    +10.7     0.0         +2.8         --        0        7,610
 t24     top      GDS               -214.0    -14.4       -85.1        0         2        9,327
-t25     top      global route      -386.1    -77.7       -162.7       0         --       --
+t25     top      global route      -107.8    -6.85       -136.2       0         --       9,294
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -189,5 +189,5 @@ tries the ECO's clock balance on t24's extraction without routing
 layout.
 
 Run t25 builds the top on r17's routed slice views, with the clock
-balance on the global routes; its row gives the global routes before
-any repair, and its record the balance (``runs/t25_top_route.rst``).
+balance on the global routes; its row gives the global routes after
+repair, and its record the balance (``runs/t25_top_route.rst``).

@@ -15,9 +15,9 @@ are the committed flow's of t24; the route stage is new:
 * M7 is blocked in a 0.15 um strip inside each slice's west and east
   edges (t24's lvs short, ``runs/t24_top_signoff_pv.txt``).
 
-This record holds the figures up to the route stage's balance; the
-stage's repair, detailed route and the final stage were still running
-when it was written, and their figures are not in it.
+This record holds the route stage's figures up to its repair on the
+global routes; its detailed route and the final stage were still
+running when it was written, and their figures are not in it.
 
 Attempts
 ========
@@ -112,8 +112,24 @@ ended at -72.3 ps and 4.7 ns. The balance moved the flops' mean from
 845 to 884 ps at SS to meet the slice flops; the worst endpoints are
 slice inputs, whose setup a later launch shortens, which would account
 for the larger total (not analysed path by path). The hold mend
-followed. (From the stage's log;
-its summary lines were not yet written.)
+followed. (From the stage's log.)
+
+The hold mend put 3,049 buffers at endpoints in its three rounds (1,740,
+840 and 469; t24: 3,220). After the repair the global routes read::
+
+   repaired SS  setup  wns   -107.8 ps  tns    -6846.1 ps
+   repaired SS  hold   wns    -21.9 ps  tns     -839.2 ps
+   repaired FF  setup  wns     43.8 ps  tns        0.0 ps
+   repaired FF  hold   wns   -136.2 ps  tns   -12203.3 ps
+   repaired cells 65655  cell area 9294.0 um2
+
+against t24's -72.3 ps of setup at SS and -65.3 ps of hold at FF: the
+balance on the global routes, at the mean of the two corners, did not
+improve the repaired timing there. Two causes stand out in the figures
+and are not yet separated path by path: the two long-chain groups,
+87 to 96 ps early at FF, and the flops' mean moved 39 ps later at SS
+against the slice flops, which costs the paths into the slices setup
+and leaves the hold mend fewer endpoints with setup to spare.
 
 Report lines of the route stage (``route.rpt``; ``off`` is a group's
 mean arrival less its target, the mean of the two corners)::

@@ -41,9 +41,9 @@ t24 is the last top built to GDS (commit c789f86, r14's routed slice
 views); sign-off's lvs and IR ran on it this time
 (`runs/t24_top_signoff_pv.txt`). Run t25 builds the top on r17's views
 with the flow of commit 3fbad7f; its figures here are those of its tree
-stage and of its route stage's clock balance on the global routes
-(`runs/t25_top_route.rst`): its repair, detailed route and final stage
-had not ended when these figures were written. The testbench figures
+stage and of its route stage on the global routes, balance and repair
+(`runs/t25_top_route.rst`): its detailed route and final stage had not
+ended when these figures were written. The testbench figures
 are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
 empty HOME) is given below the lists.
 
@@ -106,9 +106,11 @@ Open (each row in `signoff/pending`):
 - the top's timing. Routed and extracted, t24 reads setup -214.0 ps at
   SS, hold -85.1 ps at FF, output hold -33.6 ps on lane outputs and
   shift hold -255.4 ps at FF (`runs/t24_top_signoff.txt`). t25's route
-  stage balances the trees on the global routes; its repair, detailed
-  route, extraction and sign-off had not ended when these figures were
-  written. On t24's flops the global routes' estimate per register group
+  stage balances the trees on the global routes, but after its repair
+  there setup reads -107.8 ps at SS and hold -136.2 ps at FF (t24:
+  -72.3 and -65.3 ps): the balance at the mean of the two corners did
+  not help the repair; its detailed route, extraction and sign-off had
+  not ended when these figures were written. On t24's flops the global routes' estimate per register group
   differs from the extraction by 23.4 ps (standard deviation), so the
   balance that must hold is the ECO's on the extraction, which has not
   yet run with its detailed route (`make top-eco`). Two groups with long
