@@ -307,7 +307,12 @@ The cases are listed in the following table.
        864 ps extracted; setup -214.0 ps and hold -85.1 ps extracted. The
        groups are balanced on placement estimates of their own trees,
        which the routed leaves do not keep; they need balancing on
-       global-routed clock nets. Run t15: setup -467.2 ps at SS and hold
+       global-routed clock nets. Run t25 (balance on the global routes,
+       ``runs/t25_top_route.rst``): groups within 12.9 ps of their
+       target in the mean of SS and FF, flops 825 to 966 ps there, but
+       after repair setup -107.8 ps at SS and hold -136.2 ps at FF
+       (t24: -72.3 and -65.3 ps), with the two long-chain groups 87 to
+       96 ps early at FF. Run t15: setup -467.2 ps at SS and hold
        -248.6 ps at FF. Open,
        pending rows ``bf_top:slack`` and ``flat_timing``.
    * - F3

@@ -95,7 +95,7 @@ Closed:
   12.9 ps, the shift trees to within 6.3 ps of the core tree (the
   register tree had been 184 ps early once repair_design buffered its
   scan_clk wire), and the flops' spread on the global routes from 189
-  to 141 ps. Trial t24e ran the ECO's balance on t24's extraction
+  to 141 ps; the repair there did no better for it (open, below). Trial t24e ran the ECO's balance on t24's extraction
   without routing (`runs/t24e_eco_balance_trial.rst`);
 - the project's own checks include the PLL ring (run t16), the hand-off
   views (run h01), the port paths and the status counters' proof, each
