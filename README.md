@@ -88,15 +88,17 @@ Closed:
   finds none of t15's shorts among slice pins (one other short stands,
   see below); VDD's static drop at the top passes at 0.86% (t24);
 - the clock balance follows the global routes (part of findings F2 and
-  F5; the extraction's balance is open, below): the route stage balances the register groups against the slice flops and shift
+  F5; the extraction's balance is open, below): the route stage
+  balances the register groups against the slice flops and shift
   mode's trees against the core tree again on the global routes, and
   the ECO does so once on the extraction (`flow/top/clock_balance.tcl`).
   In t25 the groups went from up to 133.1 ps off their target to
   12.9 ps, the shift trees to within 6.3 ps of the core tree (the
   register tree had been 184 ps early once repair_design buffered its
   scan_clk wire), and the flops' spread on the global routes from 189
-  to 141 ps; the repair there did no better for it (open, below). Trial t24e ran the ECO's balance on t24's extraction
-  without routing (`runs/t24e_eco_balance_trial.rst`);
+  to 141 ps, though the repair there came out worse than t24's (open,
+  below). Trial t24e ran the ECO's balance on t24's extraction without
+  routing (`runs/t24e_eco_balance_trial.rst`);
 - the project's own checks include the PLL ring (run t16), the hand-off
   views (run h01), the port paths and the status counters' proof, each
   seen failing on planted faults; `make handoff` writes the top's views
