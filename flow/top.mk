@@ -255,12 +255,14 @@ TOP_CTS_SETTINGS   := TOP_TREE TOP_TRUNK_BUFFER TOP_TRUNK_STEP_UM TOP_TRUNK_TAP_
   TOP_TRUNK_CLUSTER_DIAMETER_UM TOP_CLOCK_WIRE_LAYER TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS TOP_SLICE_BUDGET_PS \
   TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS SS_LIBS FF_LIBS SRAM_LIBS
 TOP_SHIFT_SETTINGS := $(TOP_CTS_SETTINGS) TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX
-TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
-  TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW TOP_ROUTE_MAX_MARKERS \
-  TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_DRT_END_ITER TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
+TOP_GROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_GRT_REPAIR \
+  TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW \
+  TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
   TOP_GRT_SETUP_ITERATIONS TOP_GRT_HOLD_BUFFER TOP_GRT_HOLD_SETUP_SPARE_PS TOP_GRT_HOLD_ROUNDS \
   TOP_GRT_SLEW_MARGIN_PCT TOP_GRT_MAX_WIRE_UM TOP_GRT_BALANCE_ROUNDS TOP_TRUNK_DELAY_BUFFER \
-  TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX TOP_SLICE_EDGE_KEEPOUT
+  TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX TOP_SLICE_EDGE_KEEPOUT TOP_ROUTE_THREADS
+TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_DRT_END_ITER TOP_ROUTE_MAX_MARKERS \
+  TOP_ROUTE_THREADS
 TOP_ECO_SETTINGS   := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_DRT_END_ITER \
   TOP_ECO_HOLD_MARGIN_PS TOP_ECO_HOLD_BUFFER TOP_ECO_MEND_SETUP_PS TOP_ECO_SLEW_TARGET_PS TOP_ECO_BRANCH_UM TOP_ECO_DRIVER_SETUP_PS TOP_ECO_DRIVER_BUFFER \
   TOP_ECO_CLEAR_ALL TOP_ECO_BALANCE TOP_TRUNK_DELAY_BUFFER TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX RCX_RULES
@@ -273,7 +275,8 @@ TOP_SLICE_GDS      := $(BUILD)/bf_slice/final.gds
 $(eval $(call stamp_rule,$(TOP_STAMPS)/scan,flow/slice/scan_stitch.tcl $(TOP_BACKEND_FILES),$(TOP_SCAN_SETTINGS),$(TOP_STAMPS)/place))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/tree,flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_SHIFT_SETTINGS),$(TOP_STAMPS)/tree))
-$(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/cts))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/groute,flow/top/global_route.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_GROUTE_SETTINGS),$(TOP_STAMPS)/cts))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl flow/top/load.tcl flow/lib/kit.tcl,$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/groute))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/$(TOP_FINAL_FROM)))
 
@@ -383,23 +386,33 @@ $(TOP_OUT)/cts.odb: $(TOP_STAMPS)/cts | $(TOP_WORK)/cts_func.odb
 	  $(TOP_BACKEND) flow/top/shift_hold.tcl)
 	@grep -E "^shift_" $(TOP_REPORTS)/shift_hold.rpt
 
-$(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/cts.odb
-	$(call top_run,$(TOP_LOGS)/9_route.log,STAGE_IN=$(TOP_OUT)/cts.odb STAGE_OUT=$@ \
-	  REPORT=$(TOP_REPORTS)/route.rpt ROUTE_WORK=$(TOP_WORK)/route $(TOP_TREE_ENV) \
+$(TOP_OUT)/groute.odb: $(TOP_STAMPS)/groute | $(TOP_OUT)/cts.odb
+	$(call top_run,$(TOP_LOGS)/9_global_route.log,STAGE_IN=$(TOP_OUT)/cts.odb STAGE_OUT=$@ \
+	  REPORT=$(TOP_REPORTS)/groute.rpt ROUTE_WORK=$(TOP_WORK)/route $(TOP_TREE_ENV) \
 	  SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" ROUTE_STOP_SETUP_PS=$(TOP_ROUTE_STOP_SETUP_PS) \
-	  ROUTE_STOP_HOLD_PS=$(TOP_ROUTE_STOP_HOLD_PS) DRT_END_ITER=$(TOP_DRT_END_ITER) GRT_REPAIR=$(TOP_GRT_REPAIR) \
+	  ROUTE_STOP_HOLD_PS=$(TOP_ROUTE_STOP_HOLD_PS) GRT_REPAIR=$(TOP_GRT_REPAIR) \
 	  GRT_SETUP_ITERATIONS=$(TOP_GRT_SETUP_ITERATIONS) HOLD_BUFFER=$(TOP_GRT_HOLD_BUFFER) \
 	  HOLD_SETUP_SPARE_PS=$(TOP_GRT_HOLD_SETUP_SPARE_PS) HOLD_ROUNDS=$(TOP_GRT_HOLD_ROUNDS) \
 	  SPINE_BUFFER=$(TOP_SPINE_BUFFER) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
-	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) ROUTE_MAX_MARKERS=$(TOP_ROUTE_MAX_MARKERS) \
+	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) \
 	  GRT_SLEW_MARGIN_PCT=$(TOP_GRT_SLEW_MARGIN_PCT) GRT_MAX_WIRE_UM=$(TOP_GRT_MAX_WIRE_UM) \
 	  GRT_BALANCE_ROUNDS=$(TOP_GRT_BALANCE_ROUNDS) SCAN_MODE_PORT=scan_mode \
 	  SLICE_EDGE_KEEPOUT="$(TOP_SLICE_EDGE_KEEPOUT)" \
+	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/global_route.tcl)
+
+# Detailed routing from the global route's database. It needs no timing
+# views and takes about 20 GB at twelve threads.
+$(TOP_OUT)/route.odb: $(TOP_STAMPS)/route | $(TOP_OUT)/groute.odb
+	$(call top_run,$(TOP_LOGS)/10_route.log,STAGE_IN=$(TOP_OUT)/groute.odb STAGE_OUT=$@ \
+	  REPORT=$(TOP_REPORTS)/route.rpt ROUTE_WORK=$(TOP_WORK)/route \
+	  SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+	  DRT_END_ITER=$(TOP_DRT_END_ITER) ROUTE_MAX_MARKERS=$(TOP_ROUTE_MAX_MARKERS) \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/route.tcl)
+	@grep -E "^route " $(TOP_REPORTS)/route.rpt
 
 $(TOP_OUT)/eco.odb: $(TOP_STAMPS)/eco | $(TOP_OUT)/route.odb
-	$(call top_run,$(TOP_LOGS)/10_eco.log,STAGE_IN=$(TOP_OUT)/route.odb STAGE_OUT=$@ \
+	$(call top_run,$(TOP_LOGS)/11_eco.log,STAGE_IN=$(TOP_OUT)/route.odb STAGE_OUT=$@ \
 	  REPORT=$(TOP_REPORTS)/eco.rpt ROUTE_WORK=$(TOP_WORK)/eco $(TOP_TREE_ENV) \
 	  SIGNAL_LAYERS=$(TOP_MIN_LAYER)-$(TOP_MAX_LAYER) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  GRT_ADJUSTMENTS="$(TOP_GRT_ADJUSTMENTS)" DRT_END_ITER=$(TOP_DRT_END_ITER) RCX_RULES=$(RCX_RULES) \
@@ -415,12 +428,12 @@ $(TOP_OUT)/eco.odb: $(TOP_STAMPS)/eco | $(TOP_OUT)/route.odb
 TOP_LYT := $(TOP_WORK)/klayout/bf_top.lyt
 
 $(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/$(TOP_FINAL_FROM).odb
-	$(call top_run,$(TOP_LOGS)/11_final.log,STAGE_IN=$(TOP_OUT)/$(TOP_FINAL_FROM).odb \
+	$(call top_run,$(TOP_LOGS)/12_final.log,STAGE_IN=$(TOP_OUT)/$(TOP_FINAL_FROM).odb \
 	  STAGE_OUT=$(TOP_OUT)/final.odb.new DEF_OUT=$(TOP_OUT)/final.def VERILOG_OUT=$(TOP_OUT)/final.v \
 	  REPORT=$(TOP_REPORTS)/final.rpt ROUTE_WORK=$(TOP_WORK)/route FILL_CELLS="$(FILL_CELLS)" \
 	  RCX_RULES=$(RCX_RULES) $(TOP_TREE_ENV) $(TOP_BACKEND) flow/top/final.tcl)
 	@mkdir -p $(dir $(TOP_LYT))
-	$(call top_run,$(TOP_LOGS)/12_gds.log,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	$(call top_run,$(TOP_LOGS)/13_gds.log,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(TOP_LYT) \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP_OUT) && \
 	  lefs=$$(grep -o '<lef-files>[^<]*' $(TOP_LYT) | sed 's|<lef-files>||') && [ -n "$$lefs" ] && \
@@ -429,9 +442,9 @@ $(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/$(TOP_FINAL_FROM).odb
 	  -rd in_def=$(TOP_OUT)/final.def -rd in_files="$(CELL_GDS) $(TOP_SLICE_GDS)" -rd seal_file="" \
 	  -rd out_file=$(TOP_OUT)/final.gds -rd tech_file=$(TOP_LYT) -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	@grep -iE "^\[ERROR\]|^warning:.*(via|lef|macro)" $(TOP_LOGS)/12_gds.log; status=$$?; \
-	  [ $$status -eq 1 ] || { echo "FAILED: GDS merge, see $(TOP_LOGS)/12_gds.log"; exit 1; }
-	$(call top_run,$(TOP_LOGS)/13_image.log,$(NICE) $(PYTHON) flow/scripts/layout_image.py \
+	@grep -iE "^\[ERROR\]|^warning:.*(via|lef|macro)" $(TOP_LOGS)/13_gds.log; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "FAILED: GDS merge, see $(TOP_LOGS)/13_gds.log"; exit 1; }
+	$(call top_run,$(TOP_LOGS)/14_image.log,$(NICE) $(PYTHON) flow/scripts/layout_image.py \
 	  $(TOP_OUT)/final.def $(TOP_REPORTS)/route.png $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_MACRO_LEFS) && \
 	  test $$(stat -c %s $(TOP_REPORTS)/route.png) -lt $(IMAGE_MAX_BYTES))
 	@mv -f $(TOP_OUT)/final.odb.new $@
@@ -509,11 +522,12 @@ top-power-sources-check:
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-congestion top-image top-clean-stamps
-.PHONY: top-scan top-cts top-route top-eco top-final
+.PHONY: top-scan top-cts top-groute top-route top-eco top-final
 .PHONY: top-power-sources top-power-sources-check
 
 top-scan: $(TOP_OUT)/scan.odb
 top-cts: $(TOP_OUT)/cts.odb
+top-groute: $(TOP_OUT)/groute.odb
 top-route: $(TOP_OUT)/route.odb
 top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.odb
