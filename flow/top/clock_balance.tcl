@@ -15,8 +15,8 @@
 # delay cells that the tree stage uses. The caller routes the changed nets
 # again between rounds.
 #
-# Needs clock_trunk.tcl (trunk_add_stage, trunk_remove_stage, trunk_buffer)
-# and a propagated core_clk.
+# Needs clock_trunk.tcl (trunk_center, trunk_spread) and a propagated
+# core_clk.
 
 proc balance_net_driver {net} {
   if {$net eq "NULL"} {
@@ -229,8 +229,10 @@ proc balance_groups_round {label apply} {
     # report shows by how much.
     if {$add > 0} {
       set first [lindex $chain 0]
-      lassign [trunk_center [$first findITerm A]] x y
       for {set count 0} {$count < $add} {incr count} {
+        # Each new stage stands one pitch east of the chain's first
+        lassign [trunk_center [$first findITerm A]] x y
+        lassign [trunk_spread $x $y -1] x y
         set loads {}
         foreach iterm [$tap_net getITerms] {
           set name [[$iterm getInst] getName]

@@ -41,6 +41,16 @@ proc trunk_buffer {master input x y} {
   return $output
 }
 
+# Where the index-th cell of a chain of delay cells stands: TRUNK_DELAY_PITCH_UM
+# apart along the spine, westward from the chain's place (x, y in dbu). In
+# run t24 a clock gate's 17 delay stages stood on one spot with 90 flops and
+# 7 clock gates within 10 um, and the static drop on VSS there read 1.24%
+# against 1% (runs/t24_top_signoff_pv.txt).
+proc trunk_spread {x y index} {
+  set pitch [dbu $::env(TRUNK_DELAY_PITCH_UM)]
+  return [list [expr {$x - $index * $pitch}] $y]
+}
+
 proc trunk_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -121,6 +131,8 @@ proc trunk_add_stage {group} {
   set first [lindex $chain 0]
   set input [[$first findITerm A] getNet]
   lassign [trunk_center [$first findITerm A]] x y
+  # The new first stage stands one pitch east of the old, ahead of it
+  lassign [trunk_spread $x $y -1] x y
   # Copies of the first stage that the tree builder made move with it
   set moved {}
   foreach iterm [$input getITerms] {
@@ -481,22 +493,30 @@ proc build_clock_trunk {root} {
   }
 
   # Register groups behind their own delay stages, at each tap for the
-  # registers nearest to it and at the trunk's corner for the east strip,
-  # whose registers lie closer to the root than to any tap. Clock gates get
-  # a group of their own at each place, because the tree builder does not
+  # registers nearest to it, and for the east strip, whose registers lie
+  # east of the slices, at the root's x on the spine. Clock gates get a
+  # group of their own at each place, because the tree builder does not
   # balance the gated branches against the free ones.
+  #
+  # The east strip's groups hang on the east tap's net. On the trunk's
+  # corner, as up to run t25, they had to make up the whole spine tree's
+  # delay with their own stages (16 and 4 after t25's tree stage, 22 and
+  # 10 after its balance on the global routes), and a chain of LVT stages
+  # slows from FF to SS about twice while the trunk and the slices' paths
+  # slow 1.42 times: t25's two groups came 70 ps late at SS and 87 to 96 ps
+  # early at FF against the slice flops (runs/t25_top_route.rst).
   set east_edge 0
   foreach iterm $slice_pins {
     set east_edge [expr {max($east_edge, [[[$iterm getInst] getBBox] xMax])}]
   }
   set groups {}
   set delay_master [trunk_master $::env(TRUNK_DELAY_BUFFER)]
-  foreach feed [concat $tap_nets [list $corner]] x [concat [lmap tap $taps {lindex $tap 0}] $root_x] {
+  foreach feed [concat $tap_nets [list [lindex $tap_nets end]]] x [concat [lmap tap $taps {lindex $tap 0}] $root_x] {
     foreach kind {flops gates} {
       set net   $feed
       set chain {}
       for {set stage 0} {$stage < max(1, $::env(TRUNK_DELAY_STAGES))} {incr stage} {
-        set net [trunk_buffer $delay_master $net $x $tap_y]
+        set net [trunk_buffer $delay_master $net {*}[trunk_spread $x $tap_y $stage]]
         lappend chain [trunk_driver $net]
       }
       lappend groups [dict create x $x kind $kind net $net chain $chain sinks {}]
@@ -772,10 +792,13 @@ proc build_clock_trunk {root} {
         continue
       }
       lassign [trunk_center $iterm] x y
-      for {set count 0} {$count < int($early / $::env(TRUNK_GATE_STEP_PS))} {incr count} {
+      set stages [expr {int($early / $::env(TRUNK_GATE_STEP_PS))}]
+      for {set count 0} {$count < $stages} {incr count} {
         set input [$iterm getNet]
         $iterm disconnect
-        $iterm connect [trunk_buffer $delay_master $input $x $y]
+        # Each new stage goes between the last and the gate, so the first
+        # stands farthest from the gate and the last beside it
+        $iterm connect [trunk_buffer $delay_master $input {*}[trunk_spread $x $y [expr {$stages - 1 - $count}]]]
         incr padded
       }
     }
