@@ -186,6 +186,10 @@ TOP_GRT_MAX_WIRE_UM  ?= 0
 # Rounds of clock balance on the global routes (clock_balance.tcl), each
 # followed by an incremental global route; 0 leaves the tree stage's balance
 TOP_GRT_BALANCE_ROUNDS ?= 2
+# 1 lets those rounds and the ECO's balance move the register groups'
+# stages too; 0 only reports the groups (global_route.tcl: on t25's
+# placement their balance cost 47 ps of setup, runs t27 and t28)
+TOP_BALANCE_GROUPS   ?= 0
 # Layer and width (um) of the strips blocked inside each slice's west and
 # east edges (route.tcl; runs t23, t24: a drop from M7 to M6 just inside
 # slice 5's edge shorted a net to the slice's VSS strap)
@@ -262,13 +266,13 @@ TOP_GROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJU
   TOP_SPINE_BUFFER TIE_LO TIE_HI TOP_GRT_ITERATIONS TOP_ROUTE_MAX_OVERFLOW \
   TOP_ROUTE_STOP_SETUP_PS TOP_ROUTE_STOP_HOLD_PS TOP_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS \
   TOP_GRT_SETUP_ITERATIONS TOP_GRT_HOLD_BUFFER TOP_GRT_HOLD_SETUP_SPARE_PS TOP_GRT_HOLD_ROUNDS \
-  TOP_GRT_SLEW_MARGIN_PCT TOP_GRT_MAX_WIRE_UM TOP_GRT_BALANCE_ROUNDS TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_PITCH_UM \
+  TOP_GRT_SLEW_MARGIN_PCT TOP_GRT_MAX_WIRE_UM TOP_GRT_BALANCE_ROUNDS TOP_BALANCE_GROUPS TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_PITCH_UM \
   TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX TOP_SLICE_EDGE_KEEPOUT TOP_ROUTE_THREADS
 TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_DRT_END_ITER TOP_ROUTE_MAX_MARKERS \
   TOP_ROUTE_THREADS
 TOP_ECO_SETTINGS   := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_DRT_END_ITER \
   TOP_ECO_HOLD_MARGIN_PS TOP_ECO_HOLD_BUFFER TOP_ECO_MEND_SETUP_PS TOP_ECO_SLEW_TARGET_PS TOP_ECO_BRANCH_UM TOP_ECO_DRIVER_SETUP_PS TOP_ECO_DRIVER_BUFFER \
-  TOP_ECO_CLEAR_ALL TOP_ECO_BALANCE TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_PITCH_UM TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX RCX_RULES
+  TOP_ECO_CLEAR_ALL TOP_ECO_BALANCE TOP_BALANCE_GROUPS TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_PITCH_UM TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX RCX_RULES
 TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS TOP_FINAL_FROM
 TOP_FF_MACRO_LIBS  := $(SLICE_VIEWS)/bf_slice_ff.lib $(PLL_VIEWS)/fracn_pll_ff.lib
 TOP_BACKEND_FILES  := flow/top/load.tcl flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
@@ -400,7 +404,7 @@ $(TOP_OUT)/groute.odb: $(TOP_STAMPS)/groute | $(TOP_OUT)/cts.odb
 	  SPINE_BUFFER=$(TOP_SPINE_BUFFER) GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) \
 	  ROUTE_MAX_OVERFLOW=$(TOP_ROUTE_MAX_OVERFLOW) \
 	  GRT_SLEW_MARGIN_PCT=$(TOP_GRT_SLEW_MARGIN_PCT) GRT_MAX_WIRE_UM=$(TOP_GRT_MAX_WIRE_UM) \
-	  GRT_BALANCE_ROUNDS=$(TOP_GRT_BALANCE_ROUNDS) SCAN_MODE_PORT=scan_mode \
+	  GRT_BALANCE_ROUNDS=$(TOP_GRT_BALANCE_ROUNDS) BALANCE_GROUPS=$(TOP_BALANCE_GROUPS) SCAN_MODE_PORT=scan_mode \
 	  SLICE_EDGE_KEEPOUT="$(TOP_SLICE_EDGE_KEEPOUT)" \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/global_route.tcl)
 
@@ -422,7 +426,7 @@ $(TOP_OUT)/eco.odb: $(TOP_STAMPS)/eco | $(TOP_OUT)/route.odb
 	  ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
 	  ECO_MEND_SETUP_PS=$(TOP_ECO_MEND_SETUP_PS) ECO_SLEW_TARGET_PS=$(TOP_ECO_SLEW_TARGET_PS) \
 	  ECO_BRANCH_UM=$(TOP_ECO_BRANCH_UM) ECO_DRIVER_SETUP_PS=$(TOP_ECO_DRIVER_SETUP_PS) ECO_DRIVER_BUFFER=$(TOP_ECO_DRIVER_BUFFER) ECO_CLEAR_ALL=$(TOP_ECO_CLEAR_ALL) \
-	  ECO_BALANCE=$(TOP_ECO_BALANCE) SCAN_MODE_PORT=scan_mode \
+	  ECO_BALANCE=$(TOP_ECO_BALANCE) BALANCE_GROUPS=$(TOP_BALANCE_GROUPS) SCAN_MODE_PORT=scan_mode \
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/eco.tcl)
 	@grep -E "^eco" $(TOP_REPORTS)/eco.rpt
 
@@ -451,6 +455,15 @@ $(TOP_OUT)/final.odb: $(TOP_STAMPS)/final | $(TOP_OUT)/$(TOP_FINAL_FROM).odb
 	  $(TOP_OUT)/final.def $(TOP_REPORTS)/route.png $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_MACRO_LEFS) && \
 	  test $$(stat -c %s $(TOP_REPORTS)/route.png) -lt $(IMAGE_MAX_BYTES))
 	@mv -f $(TOP_OUT)/final.odb.new $@
+
+# The register groups' offsets and worst slacks on the global routes
+# (group_slack.tcl), a report. The database is no prerequisite, so that the
+# target never starts the top's stages.
+$(TOP_REPORTS)/group_slack.txt: flow/top/group_slack.tcl FORCE
+	@test -f $(TOP_OUT)/groute.odb || { echo "FAILED: no database $(TOP_OUT)/groute.odb"; exit 1; }
+	$(call top_run,$(TOP_LOGS)/group_slack.log,STAGE_IN=$(TOP_OUT)/groute.odb REPORT=$@ \
+	  $(TOP_TREE_ENV) SCAN_MODE_PORT=scan_mode $(TOP_BACKEND) flow/top/group_slack.tcl)
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Power sources
@@ -525,12 +538,13 @@ top-power-sources-check:
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-congestion top-image top-clean-stamps
-.PHONY: top-scan top-cts top-groute top-route top-eco top-final
+.PHONY: top-scan top-cts top-groute top-group-slack top-route top-eco top-final
 .PHONY: top-power-sources top-power-sources-check
 
 top-scan: $(TOP_OUT)/scan.odb
 top-cts: $(TOP_OUT)/cts.odb
 top-groute: $(TOP_OUT)/groute.odb
+top-group-slack: $(TOP_REPORTS)/group_slack.txt
 top-route: $(TOP_OUT)/route.odb
 top-eco: $(TOP_OUT)/eco.odb
 top-final: $(TOP_OUT)/final.odb

@@ -246,14 +246,15 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
 
 global_route -start_incremental
 # Clock balance on the extraction (clock_balance.tcl): the register groups
-# against the slice flops and shift mode's trees against the core tree, one
-# round, as the route stage does on the global routes, inside the
+# against the slice flops where BALANCE_GROUPS is 1 (otherwise only
+# reported; see global_route.tcl) and shift mode's trees against the core
+# tree, one round, as the route stage does on the global routes, inside the
 # incremental global route so that it routes the changed nets. The new
 # stages' nets, and the nets that gained the loads of a stage taken out,
 # are routed again in detail below.
 if {$::env(ECO_BALANCE)} {
   balance_trunk_count
-  lassign [balance_groups_round eco_bal 1] lines moved
+  lassign [balance_groups_round eco_bal $::env(BALANCE_GROUPS)] lines moved
   lassign [balance_shift_round eco_bal 1] shift_lines shift_moved
   summary $report [join [concat $lines $shift_lines] "\n"]
 }

@@ -458,9 +458,17 @@ if {$repair ne "none"} {
   global_route -end_incremental {*}$congestion_flag -congestion_report_file $work/congestion_design.rpt
 
   # Clock balance on the global routes (clock_balance.tcl): the register
-  # groups against the slice flops, and in shift mode the register and
-  # reference trees against the core tree, in rounds, each followed by an
-  # incremental global route of the changed nets. repair_design has by now
+  # groups against the slice flops where BALANCE_GROUPS is 1 (otherwise
+  # they are only reported), and in shift mode the register and reference
+  # trees against the core tree, in rounds, each followed by an
+  # incremental global route of the changed nets. On t25's placement, the
+  # groups' balance took setup after repair from -59.0 ps (run t28,
+  # without it) to -106.2 ps (t27, with it) at SS, with hold at FF
+  # unchanged (-97.9 and -97.3 ps). The slice flops' mean is not what the
+  # paths into the slices see: the slice's view gives its inputs setup of
+  # -90 to -135 ps at SS, a capture about that long after the pin, while
+  # the target takes the midpoint of its clock tree paths, 236 ps
+  # (runs/t27_top_route.rst). repair_design has by now
   # buffered the scan clock's nets, which the shift trees' balance counts.
   # The edits go in by insert_buffer, which routes the changed nets
   # globally itself; legalisation follows each round inside an incremental
@@ -468,7 +476,7 @@ if {$repair ne "none"} {
   balance_trunk_count
   estimate_parasitics -global_routing
   for {set round 1} {$round <= $::env(GRT_BALANCE_ROUNDS)} {incr round} {
-    lassign [balance_groups_round balance$round 1] lines moved
+    lassign [balance_groups_round balance$round $::env(BALANCE_GROUPS)] lines moved
     lassign [balance_shift_round balance$round 1] shift_lines shift_moved
     summary $report [join [concat $lines $shift_lines] "\n"]
     if {$moved + $shift_moved == 0} {
