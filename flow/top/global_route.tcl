@@ -361,7 +361,7 @@ proc mend_hold_endpoints {margin buffer setup_spare rounds} {
       lassign $item pin hold
       set setup [get_property $pin slack_max]
       if {$setup > $setup_spare} {
-        lappend pins [list $pin $hold]
+        lappend pins [list $pin $hold $setup]
       } elseif {$round == 1} {
         puts [format "global_route: %s hold %.1f ps, setup %.1f ps too small for a buffer" \
           [get_full_name $pin] $hold $setup]
@@ -372,7 +372,7 @@ proc mend_hold_endpoints {margin buffer setup_spare rounds} {
       break
     }
     foreach item $pins {
-      lassign $item pin hold
+      lassign $item pin hold setup
       # An output port's buffer goes at the input of the port's driver, so
       # that the port alone is delayed. In run t24 the ports were left out,
       # and 87 lane outputs missed hold at FF, by up to 33.6 ps.
@@ -392,10 +392,21 @@ proc mend_hold_endpoints {margin buffer setup_spare rounds} {
       if {!$found} {
         lassign [[$db_pin getInst] getLocation] x y
       }
-      incr total
-      insert_buffer -buffer_cell $buffer -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name grt_hold_$total -net_name grt_hold_net_$total
+      # As many buffers as the shortfall needs at one buffer's delay at FF,
+      # as far as setup keeps its spare at one buffer's delay at SS
+      # (HOLD_BUFFER_STEP_PS). With one buffer an endpoint and round, run
+      # t28 left cfg_clk scan paths at -97.9 ps after three rounds, with
+      # setup to spare.
+      lassign $::env(HOLD_BUFFER_STEP_PS) step_fast step_slow
+      set need  [expr {int(ceil(($margin - $hold) / $step_fast))}]
+      set room  [expr {int(floor(($setup - $setup_spare) / $step_slow))}]
+      set count [expr {max(1, min($need, $room, $::env(HOLD_CHAIN_MAX)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        incr total
+        insert_buffer -buffer_cell $buffer -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name grt_hold_$total -net_name grt_hold_net_$total
+      }
     }
   }
   puts "global_route: $total hold buffers at endpoints"
