@@ -206,7 +206,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make slice-route slice-final slice-views` | clock tree, routing, ECO, GDS and abstract views of the slice |
 | `make top-place` | top synthesis, floorplan, placement, in `build/bf_top/` |
 | `make top-scan top-cts top-route top-final` | top scan chains, clock tree (`TOP_TREE=trunk`, the default, or `stock`), routing on M1 to M7, ECO, GDS with the slices merged |
-| `make slice-groute` | the slice's global route and its repair, before the long detailed route |
+| `make slice-groute`, `make top-groute` | the slice's or the top's global route and its repair (on the top also the clock balance), before the long detailed route, which starts from its database |
 | `make top-eco` | hold and slew ECO on the routed top, with a new detailed route; the top's final stage reads its database (`TOP_FINAL_FROM=route` skips it) |
 | `make slice-eco` | hold and slew ECO on the routed slice, with a new detailed route; the final stage reads its database (`SLICE_FINAL_FROM=route` skips it) |
 | `make handoff` | hand-off views of the top (LEF, Liberty at SS, TT and FF, SDC of each mode, netlist, SPEF, GDS) with their checksums, in `build/handoff/` |
