@@ -290,8 +290,18 @@ The cases are listed in the following table.
        group is early against the slice flops by 4 to 153 ps; the LVT
        delay stages run near 1.9 times slower at SS than at FF, the
        slices' and trunk's paths 1.42 times, so a group behind many
-       stages cannot meet both corners and must hang further down the
-       trunk (not yet made).
+       stages cannot meet both corners. The east strip's groups now hang
+       on the east tap's net and not on the trunk's corner (7 and 2
+       stages at the tree stage against 16 and 4), and the stages of a
+       chain stand 3 um apart along the spine (run t27). On t25's
+       placement, the groups' balance on the global routes cost 47 ps of
+       setup after repair with hold unchanged (runs t27 and t28,
+       ``runs/t27_top_route.rst``): the slice flops' mean is not what the
+       paths into the slices see, since the view's input setup arcs put
+       the capture about 100 ps after the pin, not 236 ps. The route
+       stage and the ECO now only report the groups
+       (``TOP_BALANCE_GROUPS=0``) and balance the shift trees; a target
+       taken from the paths at the ports is not yet made.
      - Sign-off slack at SS and FF on the routed top, and the project's
        flat timing. Tree stage of t21: flops 604 to 711 ps (t15: 563 to
        945 ps), setup -169.6 ps at SS on an RTL path of about 1 ns in
@@ -312,7 +322,13 @@ The cases are listed in the following table.
        target in the mean of SS and FF, flops 825 to 966 ps there, but
        after repair setup -107.8 ps at SS and hold -136.2 ps at FF
        (t24: -72.3 and -65.3 ps), with the two long-chain groups 87 to
-       96 ps early at FF. Run t15: setup -467.2 ps at SS and hold
+       96 ps early at FF. Run t26 (t25 routed, ``runs/t26_top_route.rst``):
+       flops 785 to 897 ps extracted (spread 112 ps, t24: 215 ps), setup
+       -217.9 ps at SS and hold -87.5 ps at FF (sign-off), -194.4 and
+       -70.6 ps after the ECO (run t26e, not through sign-off). Tree stage
+       of t27: hold at FF -76.4 ps against t25's -122.5 ps; global routes
+       after repair, t28 (no group balance): setup -59.0 ps at SS, hold
+       -97.9 ps at FF. Run t15: setup -467.2 ps at SS and hold
        -248.6 ps at FF. Open,
        pending rows ``bf_top:slack`` and ``flat_timing``.
    * - F3
@@ -328,8 +344,9 @@ The cases are listed in the following table.
        the flat timing check reports each forwarded clock against the
        port registers' mean and fails beyond 47 ps. The slice's hold
        budgets still take 0 outside, to be set from the next routed top.
-       The top has an ECO stage on its routed database (``make top-eco``),
-       not yet run on a routed top.
+       The top's ECO stage (``make top-eco``) ran on a routed top for the
+       first time in run t26e: 468 slew drivers sized, 445 hold buffers,
+       a new detailed route with 0 markers.
      - Sign-off clocks (port skew), the flat timing through the slice
        pins at FF, and the forwarded clocks against the port registers'
        mean. Tree stage of t21: 616 port registers at 630 to 683 ps
@@ -338,8 +355,11 @@ The cases are listed in the following table.
        the mean at SS, -64.3 ps through the slice pins at FF. Run t24,
        flat with r14's slice (``runs/t24_own_checks.txt``): ``west_clk``
        +15.4 ps and ``east_clk`` -15.7 ps at SS, +44.3 and -86.8 ps at
-       FF, -26.2 ps of hold through the slice pins at FF. Open, pending
-       rows ``bf_top:clocks`` and ``flat_timing``.
+       FF, -26.2 ps of hold through the slice pins at FF. Run t26
+       (sign-off, ``runs/t26_top_route.rst``): port registers up to
+       60.0 ps from their mean at SS (54 of 616 over) and 78.6 ps at FF
+       (157 over), output hold on the lane ports passes (t24: -33.6 ps).
+       Open, pending rows ``bf_top:clocks`` and ``flat_timing``.
    * - F4
      - An input port drives a clock-gate enable. ``lane7_tready`` reaches
        the gate of the port register of lane 7's skid buffer, -334 ps on
@@ -407,7 +427,11 @@ The cases are listed in the following table.
        before its repair, +15.1 ps after it (-13.1 ps at SS, one
        endpoint); routed and extracted (sign-off), shift hold -255.4 ps at
        FF from ``u_config_shadow`` to ``u_config_core``, since the balance
-       holds at the tree stage only. Open, pending rows
+       holds at the tree stage only. Run t26 (sign-off, shift trees
+       balanced on the global routes): shift hold -178.4 ps at FF and
+       -202.1 ps at SS extracted, between ``u_reg_port``'s shadow and
+       core registers; the balance on the global routes does not hold
+       to the extraction there. Open, pending rows
        ``bf_top:slack``, ``bf_top:clocks`` and ``flat_timing``.
    * - F6
      - The route stage opens the PLL ring's west side on M4 and M5 over
@@ -441,7 +465,8 @@ The cases are listed in the following table.
        slice 5's west edge onto the slice's VSS strap, the detailed
        route's one standing marker in t23 and t24. The route stage now
        blocks M7 in a 0.15 um strip inside each slice's west and east
-       edges (run t25). Open, pending row ``bf_top:lvs``.
+       edges. Run t26 (``runs/t26_top_signoff.txt``): 0 markers after the
+       detailed route, and sign-off's lvs passes every item. Closed.
    * - F8
      - Static drop of 2.25% on VDD and 3.06% on VSS at the top against its
        1% share (run t15). The worst VDD point is about 15 um from a VDD
@@ -465,7 +490,9 @@ The cases are listed in the following table.
        VDD 0.86%, passes; VSS 1.24%, the worst point at a register
        group's tap in a channel, where 17 delay stages of one tap and 90
        flops stand within 10 um and the M1 and M2 rails between the M5
-       straps carry their current. Open, pending row ``bf_top:ir``.
+       straps carry their current. The tree stage now stands a chain's
+       stages 3 um apart along the spine (run t27); IR has not run on a
+       top built so. Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``
        tree onto an unbuffered net of 159 clock pins at 2 ns of slew

@@ -63,6 +63,10 @@ r16     slice    ECO route, GDS    -1.5      -0.002      +4.1         --        
 r17     slice    ECO route, GDS    +10.7     0.0         +2.8         --        0        7,610
 t24     top      GDS               -214.0    -14.4       -85.1        0         2        9,327
 t25     top      global route      -107.8    -6.85       -136.2       0         --       9,294
+t26     top      GDS               -217.9    -23.9       -87.4        0         0        9,294
+t26e    top      ECO route         -194.4    -22.0       -70.6        --        0        9,341
+t27     top      global route      -106.2    -13.5       -97.3        0         --       9,303
+t28     top      global route      -59.0     -6.78       -97.9        0         --       9,301
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -191,3 +195,13 @@ layout.
 Run t25 builds the top on r17's routed slice views, with the clock
 balance on the global routes; its row gives the global routes after
 repair, and its record the balance (``runs/t25_top_route.rst``).
+
+Run t26 takes t25's tree database through the route stage split in two
+(global route and repair, then the detailed route from its database)
+and the final stage; its setup and hold columns are sign-off's partial
+run (``runs/t26_top_route.rst``). Run t26e is the ECO on t26's routed
+database, its columns the ECO's own extraction after its detailed route
+(same record). Runs t27 and t28 try the east groups on the east tap and
+the spread delay stages on t25's placement, with and without the
+groups' balance on the global routes; their columns are the global
+routes after repair (``runs/t27_top_route.rst``).

@@ -12,7 +12,7 @@ copies of the hardened slice `bf_slice` (nine SRAMs each, 72 in all) and
 the fractional-N PLL `fracn_pll`, whose views are written here from its
 data sheet.
 
-Routed top (run t24, left) and routed slice (run r17, right): the top's
+Routed top (run t26, left) and routed slice (run r17, right): the top's
 own cells and wires in the spine between the two slice rows, in the east
 strip and in the channels at the slice pins, with the slices as plain
 blocks and the PLL in the southeast corner; in the slice, the SRAM tiers, the
@@ -37,14 +37,16 @@ Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r17 and its whole sign-off
 run, built by the flow of commit 6857ffa (its stages up to the route
 stage are r15's, whose flow for them is unchanged since e1a3ce1). Run
-t24 is the last top built to GDS (commit c789f86, r14's routed slice
-views); sign-off's lvs and IR ran on it this time
-(`runs/t24_top_signoff_pv.txt`). Run t25 builds the top on r17's views
-with the flow of commit 3fbad7f; its figures here are those of its tree
-stage and of its route stage on the global routes, balance and repair
-(`runs/t25_top_route.rst`): its detailed route and final stage had not
-ended when these figures were written. The testbench figures
-are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
+t26 is the last top built to GDS: t25's tree database on r17's views
+(flow of commit 3fbad7f up to the tree stage) through the route stage
+split in two (commit bd29164) and the final stage, with sign-off's
+partial run and lvs on it and the ECO tried on its routed database
+(run t26e; `runs/t26_top_route.rst`). Runs t27 and t28 try the tree
+stage's changes of commit 83637d4 on t25's placement and are judged on
+the global routes (`runs/t27_top_route.rst`); the route stage's
+changes after them (commits 116972e, f4dd78c) have not yet run. Run t24
+(r14's views) holds the last IR figures (`runs/t24_top_signoff_pv.txt`).
+The testbench figures are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
 empty HOME) is given below the lists.
 
 Closed:
@@ -88,66 +90,72 @@ Closed:
   finds none of t15's shorts among slice pins (one other short stands,
   see below); VDD's static drop at the top passes at 0.86% (t24);
 - the clock balance follows the global routes (part of findings F2 and
-  F5; the extraction's balance is open, below): the route stage
-  balances the register groups against the slice flops and shift
-  mode's trees against the core tree again on the global routes, and
-  the ECO does so once on the extraction (`flow/top/clock_balance.tcl`).
-  In t25 the groups went from up to 133.1 ps off their target to
-  12.9 ps, the shift trees to within 6.3 ps of the core tree (the
-  register tree had been 184 ps early once repair_design buffered its
-  scan_clk wire), and the flops' spread on the global routes from 189
-  to 141 ps, though the repair there came out worse than t24's (open,
-  below). Trial t24e ran the ECO's balance on t24's extraction without
-  routing (`runs/t24e_eco_balance_trial.rst`);
+  F5): the route stage balances shift mode's trees against the core
+  tree again on the global routes, and the ECO once on the extraction
+  (`flow/top/clock_balance.tcl`; t25: the register tree from 184 ps
+  early to within 6.3 ps). The same code balances the register groups
+  against the slice flops' mean, but on t25's placement that cost 47 ps
+  of setup after repair with hold unchanged (runs t27 and t28), so it
+  only reports them now (`TOP_BALANCE_GROUPS=0`); `make top-group-slack`
+  lists each group's offsets and worst slacks;
+- the top's detailed route leaves no marker: t26 ends with 0 after 18
+  iterations, the M7 strips inside the slice edges having taken away
+  t23's and t24's one marker, and the ECO's new detailed route on it
+  (t26e) also ends with 0. The route stage is split in two
+  (`make top-groute`, then the detailed route from its database);
+- lvs on the routed top: sign-off's lvs passes every item on t26
+  (`runs/t26_top_signoff.txt`), with t15's shorts among slice pins gone
+  since the true abstract (finding F7) and t24's short at slice 5's edge
+  gone with the M7 strips;
+- the lane ports' output hold passes in sign-off on t26 (t24: -33.6 ps),
+  the hold mend delaying the ports at their drivers, and every crossing
+  passes (12 of 12);
 - the project's own checks include the PLL ring (run t16), the hand-off
   views (run h01), the port paths and the status counters' proof, each
   seen failing on planted faults; `make handoff` writes the top's views
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing. Routed and extracted, t24 reads setup -214.0 ps at
-  SS, hold -85.1 ps at FF, output hold -33.6 ps on lane outputs and
-  shift hold -255.4 ps at FF (`runs/t24_top_signoff.txt`). t25's route
-  stage balances the trees on the global routes, but after its repair
-  there setup reads -107.8 ps at SS and hold -136.2 ps at FF (t24:
-  -72.3 and -65.3 ps): the balance at the mean of the two corners did
-  not help the repair; its detailed route, extraction and sign-off had
-  not ended when these figures were written. On t24's flops the global routes' estimate per register group
-  differs from the extraction by 23.4 ps (standard deviation), so the
-  balance that must hold is the ECO's on the extraction, which has not
-  yet run with its detailed route (`make top-eco`). Two groups with long
-  LVT delay chains cannot meet both corners (t25: 70 ps late at SS and
-  87 to 96 ps early at FF), since the chains slow down twice from FF to
-  SS and the slices' paths 1.42 times; they must hang further down the
-  trunk (review finding F2);
-- electrical: 136 pins over the slew limit at SS on long signal nets
-  (t24), which the global routes' estimate keeps under the limit; a slew
-  margin or a wire length limit on repair_design there made it route
-  again after every repeater and stall (t25's attempts), so they go to
-  the ECO's driver sizing;
-- lvs on t24: one short, a net that drops from M7 to M6 64 nm inside
-  slice 5's west edge onto the slice's VSS strap, the detailed route's
-  one standing marker in t23 and t24; t25's route stage blocks M7 in a
-  0.15 um strip inside each slice edge, not yet routed;
+- the top's timing. Routed and extracted, t26 reads setup -217.9 ps at
+  SS on a scatter bus stage's long buffered wire into slice 7, hold
+  -87.4 ps at FF between `cfg_clk` registers of `u_reg_port` that one
+  clock gate puts 188 ps apart, and shift hold -178.4 ps at FF and
+  -202.1 ps at SS between the register port's shadow and core registers
+  (sign-off's partial run, `runs/t26_top_route.rst`). The ECO on it
+  (t26e: 468 slew drivers sized, 445 hold buffers, a new detailed route)
+  reads -194.4 and -70.6 ps on its own extraction; its database has not
+  been through the final stage or sign-off. On t25's placement, the
+  east groups on the east tap took hold at FF after the tree stage from
+  -122.5 to -76.4 ps (t27), and leaving the groups unbalanced on the
+  global routes gives -59.0 ps of setup and -97.9 ps of hold there
+  after repair (t28), where hold is the `cfg_clk` scan paths above,
+  which the mend's one buffer a round could not cover; the route stage
+  now mends in chains sized to the shortfall (not yet run). Each
+  register group is still 28 to 66 ps early at FF when it meets its
+  target at SS, since its tree slows 1.6 to 1.9 times from FF to SS and
+  the slices' 1.42 times, and the group target should come from the
+  paths at the slice ports (findings F2, F3, F5);
+- electrical: 188 pins over the slew limit at SS on t26, the worst on
+  the `cfg_clk` tree (811 ps at a leaf buffer's input); the ECO's
+  report lists no violator though its slew step sized 468 drivers, so
+  that list is not to be read as none;
+- clocks on t26: port registers up to 60.0 ps from their mean at SS and
+  78.6 ps at FF against 47 ps, 13 clock pins over 60 ps of slew at TT
+  on the `cfg_clk` tree;
 - IR on t24: VSS 1.24% against 1%, at a register group's tap where 17
-  delay stages and 90 flops stand within 10 um of each other and the M1
-  and M2 rails between the M5 straps carry their current;
-- clocks on t24: port registers up to 88.7 ps from their mean at SS
-  against 47 ps, 28 clock pins over 60 ps of slew at TT;
-- clock insertion (R6): the slice pins at 535 to 574 ps extracted in t24
-  (494 to 528 ps in t23, whose trunk had double width and spacing)
+  delay stages and 90 flops stand within 10 um; the tree stage now
+  stands a chain's stages 3 um apart (t27), and IR has not run on a top
+  built so;
+- clock insertion (R6): the slice pins at 548 to 588 ps extracted in t26
   against 370 ps, after four attempts (t18 to t20, t22), limited by the
   trunk from the PLL corner to the farthest tap; the slice's own tree
   reaches its flops at 290 ps against 225 ps (r17);
-- the top's sign-off: partial runs only (t23, t24); drc has not run on
-  a current top. The project's flat timing and clock insertion checks
-  ran on t24 with r14's slice (`runs/t24_own_checks.txt`): func setup
-  -312.5 ps at SS on sign-off's worst path, into slice 7, whose flops
-  see the clock 135 ps before the launching bus stage, func hold
-  -85.1 ps at FF,
-  shift hold -104.6 ps at FF, `east_clk` 86.8 ps before the port
-  registers' mean at FF, and 870.5 ps to the latest flop against
-  595 ps flat;
+- the top's sign-off: partial runs only (t24, t26); drc and IR have not
+  run on a current top. The project's flat timing and clock insertion
+  checks last ran on t24 with r14's slice (`runs/t24_own_checks.txt`):
+  func setup -312.5 ps at SS, func hold -85.1 ps at FF, shift hold
+  -104.6 ps at FF, `east_clk` 86.8 ps before the port registers' mean
+  at FF, and 870.5 ps to the latest flop against 595 ps flat;
 - the hand-off views in `views/bf_top/` and the integration notes'
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
@@ -163,8 +171,8 @@ in the following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 941.18 ps, SS, 5% OCV, 30 ps uncertainty, within 5% | slice -23.1 ps; top +0.4 ps | r06, t23 |
-| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -41.6 ps at the tree stage (t25), -72.3 ps on the global routes after repair and -214.0 ps routed (t24, final stage's extraction) | r17, t25, t24 |
-| Hold | met at every corner | slice routed: +2.8 ps at FF (sign-off); top routed: -85.1 ps at FF (final stage's extraction) | r17, t24 |
+| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -44.4 ps at the tree stage (t27), -59.0 ps on the global routes after repair (t28), -217.9 ps routed (t26, sign-off) | r17, t27, t28, t26 |
+| Hold | met at every corner | slice routed: +2.8 ps at FF (sign-off); top routed: -87.4 ps at FF in the functional mode, -178.4 ps in shift (sign-off) | r17, t26 |
 | Lanes per slice | 3 or 4, nearest 27,000 cells | 3 (37,093 cells with 4, 35,621 with 3) | r01 |
 | Symbol latency | at most 26,000 cycles with 3 lanes | 22,744 cycles, judged by the bench | m08 `test=workload` |
 | Subcarrier cycles | at most 86 with 3 lanes | 86 | bench `test=workload` |
@@ -176,10 +184,10 @@ in the following table.
 | Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 504 to 519 ps at the tree stage (t25); routed 535 to 574 ps to the slice pins, flops up to 864 ps (t24, final stage); in the slice 290 ps (r17); routed flat 870.5 ps (t24 with r14's slice, `make check-clock-insertion`) | t25, t24, r17 |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 502 to 515 ps at the tree stage (t27); routed 548 to 588 ps to the slice pins, flops up to 897 ps (t26, final stage); in the slice 290 ps (r17); routed flat 870.5 ps (t24 with r14's slice, `make check-clock-insertion`) | t27, t26, r17, t24 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
-| Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 with 0 markers left by the router; top M1-M7 with 2 (one short at slice 5's edge) | r17, t24 |
+| Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 and top M1-M7, each with 0 markers left by the router | r17, t26 |
 | Coverage | 90% of lines and branches | 99.45% lines, 96.69% branches | m11 |
 | Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30), 80% (16 of 20); slice passed in r17's sign-off run | m12, r17 sign-off |
 | Bench run time | all runs under 40 s | 34.6 s for the eleven runs together, the longest 6.9 s | m12 |
