@@ -81,7 +81,8 @@ checkout whose sign-off configuration and constraints equal commit
 Sign-off's lvs (``--only lvs``, beside the partial run): every item of
 the layout against the netlist passes; the run failed only on the
 pending row ``bf_top:lvs`` (t24's short), which nothing fails under any
-more and which has been removed (``runs/t26_top_signoff.txt``).
+more. With the row removed, lvs again: ``PASS lvs 7 of 7 items passed``
+(1,025 s; ``runs/t26_top_signoff.txt``).
 
 Against t24's partial run: output hold on the lane ports, which t24
 missed by 33.6 ps, passes (the hold mend delays the ports at their
