@@ -358,7 +358,10 @@ The cases are listed in the following table.
        FF, -26.2 ps of hold through the slice pins at FF. Run t26
        (sign-off, ``runs/t26_top_route.rst``): port registers up to
        60.0 ps from their mean at SS (54 of 616 over) and 78.6 ps at FF
-       (157 over), output hold on the lane ports passes (t24: -33.6 ps).
+       (157 over), output hold on the lane ports passes (t24: -33.6 ps);
+       flat with r17's slice (``runs/t26_own_checks.txt``): ``east_clk``
+       +84.8 ps at SS and ``west_clk`` +78.2 ps at FF from the port
+       registers' mean, -9.4 ps of hold through the slice pins at FF.
        Open, pending rows ``bf_top:clocks`` and ``flat_timing``.
    * - F4
      - An input port drives a clock-gate enable. ``lane7_tready`` reaches

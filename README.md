@@ -152,10 +152,12 @@ Open (each row in `signoff/pending`):
   reaches its flops at 290 ps against 225 ps (r17);
 - the top's sign-off: partial runs only (t24, t26); drc and IR have not
   run on a current top. The project's flat timing and clock insertion
-  checks last ran on t24 with r14's slice (`runs/t24_own_checks.txt`):
-  func setup -312.5 ps at SS, func hold -85.1 ps at FF, shift hold
-  -104.6 ps at FF, `east_clk` 86.8 ps before the port registers' mean
-  at FF, and 870.5 ps to the latest flop against 595 ps flat;
+  checks on t26 with r17's slice (`runs/t26_own_checks.txt`): func setup
+  -322.7 ps at SS on sign-off's worst path, whose capture inside slice 7
+  comes 101.8 ps after its pin and 179.5 ps before the launch, func hold
+  -87.4 ps at FF, shift hold -9.1 ps at FF on the chains, `east_clk`
+  84.8 ps after the port registers' mean at SS and `west_clk` 78.2 ps
+  after it at FF, and 896.7 ps to the latest flop against 595 ps flat;
 - the hand-off views in `views/bf_top/` and the integration notes'
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
@@ -184,7 +186,7 @@ in the following table.
 | Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 502 to 515 ps at the tree stage (t27); routed 548 to 588 ps to the slice pins, flops up to 897 ps (t26, final stage); in the slice 290 ps (r17); routed flat 870.5 ps (t24 with r14's slice, `make check-clock-insertion`) | t27, t26, r17, t24 |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 502 to 515 ps at the tree stage (t27); routed 548 to 588 ps to the slice pins, flops up to 897 ps (t26, final stage); in the slice 290 ps (r17); routed flat 896.7 ps (t26 with r17's slice, `make check-clock-insertion`) | t27, t26, r17 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 and top M1-M7, each with 0 markers left by the router | r17, t26 |
