@@ -110,8 +110,15 @@ What follows
   245 ps after the launch's), which the mend's one buffer per round
   could not cover in three rounds; the mend now puts in a chain sized
   to the shortfall as far as setup allows (commit f4dd78c). Run t29
-  (t27's tree, the current route stage) is to show both changes on the
-  global routes.
+  (t27's tree database, the route stage of commit f4dd78c, four
+  threads) is to show both changes on the global routes. Its first
+  start was stopped to leave memory to t26's final stage and ECO; in
+  its second, the first round of the chain mend (1,833 endpoints) had
+  not ended after 70 minutes, against under half an hour for t28's
+  first round of single buffers, when this record was written. The
+  mend puts each buffer in with its own ``insert_buffer``, so chains
+  multiply the calls; this is a weakness of the change, to be measured
+  when the run ends.
 * The groups' offsets between the corners call for delay that slows
   like the slices' trees, and the target for the paths that the ports
   time rather than the slices' flop mean.

@@ -66,7 +66,11 @@ Closed:
   output in any cycle of the eleven runs (run m12);
 - the top's route stage ends on its own: setup repair on the global
   routes ends, and hold there is mended in three bounded rounds of
-  buffers at endpoints in place of `repair_timing -hold` (runs t23, t24);
+  buffers at endpoints in place of `repair_timing -hold` (runs t23 to
+  t28); each endpoint now gets a chain sized to its shortfall, which
+  has not yet run to its end (run t29's first round had not ended
+  after 70 minutes, against under half an hour for t28's, when these
+  figures were written);
 - the top's trunk estimate follows the extraction in resistance and
   capacitance (review finding F1, `runs/t24_top_route.rst`): t23's
   extraction shows the trunk at 11.87 ohm/um whatever its width and one
