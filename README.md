@@ -166,7 +166,7 @@ Open (each row in `signoff/pending`):
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
 
-CI passed all eight steps on 08a0804; the commits after it change
+CI passed all eight steps on 3c71d19; the commits after it change
 documents and records only.
 
 ## Targets and measured results
