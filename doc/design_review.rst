@@ -495,7 +495,10 @@ The cases are listed in the following table.
        flops stand within 10 um and the M1 and M2 rails between the M5
        straps carry their current. The tree stage now stands a chain's
        stages 3 um apart along the spine (run t27); IR has not run on a
-       top built so. Open, pending row ``bf_top:ir``.
+       top built so. Run t26 (sign-off's ir, ``runs/t26_top_signoff.txt``):
+       VDD 1.48% and VSS 1.28%, both worst at a buffer of the clock tree
+       below the west tap's clock gate group, in the channel beside it.
+       Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``
        tree onto an unbuffered net of 159 clock pins at 2 ns of slew

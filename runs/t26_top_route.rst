@@ -135,5 +135,23 @@ the list is not to be read as none.
 The project's PLL ring check passes on t26 (0 offenders among
 1,080,468 wire and via shapes on 66,816 nets).
 
-Not run on t26: drc, IR, the project's flat timing and clock insertion
-checks (memory went to the ECO and lvs), the whole sign-off run.
+Sign-off's ir (``--only drc,ir``, 2,639 s): VDD 1.48% and VSS 1.28%
+against 1%, both worst at ``clkbuf_3_4__f_clock_trunk_037_net``
+(194.6, 134.7 um), a buffer of the tree below the west tap's clock gate
+group (1,523 flops behind 79 gates) in the channel beside it; t24's
+worst point (17 delay stages stacked at a tap) is not the worst here.
+
+Sign-off's drc, in the same run, was stopped by hand at the session's
+time limit after 70 of its 864 windows, at about two windows a minute;
+it gave no verdict. The 70 reports cover the band of the spine
+(y 237 to 298 um, the die's whole width) and hold 41,382 markers:
+V4.M5.AUX.2 12,066, V5.M6.AUX.2 7,787, V2.M3.AUX.2 5,863,
+V7.M8.AUX.2 5,323 (a via not exactly as wide as the metal across it),
+LIG.S.4-5 3,896, M4.S.5 1,064, M6.W.2 430 and fewer of others (counted
+from the reports' items, ``runs/t26_top_signoff.txt``). The via rules'
+layers are those of the power grid's via stacks, which suggests the
+top's grid vias, but their places have not been compared with the grid
+yet. The slice's drc passes in r17's sign-off.
+
+The project's flat timing and clock insertion checks on t26 are in
+``runs/t26_own_checks.txt``. Not run on t26: the whole sign-off run.

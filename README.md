@@ -41,11 +41,10 @@ t26 is the last top built to GDS: t25's tree database on r17's views
 (flow of commit 3fbad7f up to the tree stage) through the route stage
 split in two (commit bd29164) and the final stage, with sign-off's
 partial run and lvs on it and the ECO tried on its routed database
-(run t26e; `runs/t26_top_route.rst`). Runs t27 and t28 try the tree
+(run t26e; `runs/t26_top_route.rst`, `runs/t26_top_signoff.txt`). Runs t27 and t28 try the tree
 stage's changes of commit 83637d4 on t25's placement and are judged on
 the global routes (`runs/t27_top_route.rst`); the route stage's
-changes after them (commits 116972e, f4dd78c) have not yet run. Run t24
-(r14's views) holds the last IR figures (`runs/t24_top_signoff_pv.txt`).
+changes after them (commits 116972e, f4dd78c) have not yet run.
 The testbench figures are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
 empty HOME) is given below the lists.
 
@@ -146,16 +145,21 @@ Open (each row in `signoff/pending`):
 - clocks on t26: port registers up to 60.0 ps from their mean at SS and
   78.6 ps at FF against 47 ps, 13 clock pins over 60 ps of slew at TT
   on the `cfg_clk` tree;
-- IR on t24: VSS 1.24% against 1%, at a register group's tap where 17
-  delay stages and 90 flops stand within 10 um; the tree stage now
-  stands a chain's stages 3 um apart (t27), and IR has not run on a top
-  built so;
+- IR on t26: VDD 1.48% and VSS 1.28% against 1%, both at a buffer of
+  the clock tree below the west tap's clock gate group (1,523 flops),
+  in the channel where the tree builder's buffers stand together; t24's
+  worst point, 17 delay stages stacked at a tap, is spread in the tree
+  stage now (t27), and IR has not run on a top built so;
 - clock insertion (R6): the slice pins at 548 to 588 ps extracted in t26
   against 370 ps, after four attempts (t18 to t20, t22), limited by the
   trunk from the PLL corner to the farthest tap; the slice's own tree
   reaches its flops at 290 ps against 225 ps (r17);
-- the top's sign-off: partial runs only (t24, t26); drc and IR have not
-  run on a current top. The project's flat timing and clock insertion
+- drc on t26: sign-off's drc was stopped after 70 of its 864 windows,
+  the band of the spine, whose reports held 41,382 markers, mostly via
+  width rules on M3, M5, M6 and M8 (V4.M5.AUX.2 12,066) and LIG and M4
+  spacing; their cause is not yet analysed (`runs/t26_top_signoff.txt`);
+- the top's sign-off: partial runs only (t24, t26; on t26 also lvs, IR
+  and the stopped drc). The project's flat timing and clock insertion
   checks on t26 with r17's slice (`runs/t26_own_checks.txt`): func setup
   -322.7 ps at SS on sign-off's worst path, whose capture inside slice 7
   comes 101.8 ps after its pin and 179.5 ps before the launch, func hold
