@@ -148,10 +148,9 @@ it gave no verdict. The 70 reports cover the band of the spine
 V4.M5.AUX.2 12,066, V5.M6.AUX.2 7,787, V2.M3.AUX.2 5,863,
 V7.M8.AUX.2 5,323 (a via not exactly as wide as the metal across it),
 LIG.S.4-5 3,896, M4.S.5 1,064, M6.W.2 430 and fewer of others (counted
-from the reports' items, ``runs/t26_top_signoff.txt``). The via rules'
-layers are those of the power grid's via stacks, which suggests the
-top's grid vias, but their places have not been compared with the grid
-yet. The slice's drc passes in r17's sign-off.
+from the reports' items, ``runs/t26_top_signoff.txt``). Their places
+have not yet been compared with the power grid or the routes. The
+slice's drc passes in r17's sign-off.
 
 The project's flat timing and clock insertion checks on t26 are in
 ``runs/t26_own_checks.txt``. Not run on t26: the whole sign-off run.
