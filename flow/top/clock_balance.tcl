@@ -415,6 +415,187 @@ proc balance_shift_round {label apply} {
   lappend lines [format "%-8s shift trees: %d delay cells moved" $label $changed]
   return [list $lines $changed]
 }
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Clock pins of the core_clk registers that the stream ports reach or that
+# reach them (the ports of CORE_PORT_PATTERNS less the clock sources). The
+# tree stage finds the same registers for the forwarded clocks' phase
+# (port_register_pins in cts.tcl).
+proc balance_port_pins {patterns} {
+  set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set cells [dict create]
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_full_name $port] in $sources} {
+        continue
+      }
+      if {[get_property $port direction] eq "input"} {
+        set ends [lmap path [find_timing_paths -from $port -group_path_count 1000 -endpoint_path_count 1] \
+          {get_property $path endpoint}]
+      } else {
+        set ends [lmap path [find_timing_paths -to $port -group_path_count 1000 -endpoint_path_count 1] \
+          {get_property $path startpoint}]
+      }
+      foreach pin $ends {
+        if {[string first "/" [get_full_name $pin]] >= 0} {
+          dict set cells [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {[dict exists $cells [get_full_name [$pin instance]]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "clock_balance: no core_clk register at the ports of $patterns"
+  }
+  return $pins
+}
+
+# Mean delay of one stage of the register groups' chains at the two
+# corners, on the parasitics loaded: the same cell as the port stages
+proc balance_chain_stage {} {
+  set late  0.0
+  set early 0.0
+  set count 0
+  foreach group [balance_groups] {
+    set chain [dict get $group chain]
+    set first [sta::find_pin [[lindex $chain 0] getName]/A]
+    set last  [sta::find_pin [[lindex $chain end] getName]/Y]
+    set values [list [get_property $first arrival_max_rise] [get_property $last arrival_max_rise] \
+      [get_property $first arrival_min_rise] [get_property $last arrival_min_rise]]
+    if {[llength [lsearch -all -inline -not -regexp $values {^-?[0-9.]+$}]]} {
+      continue
+    }
+    lassign $values first_late last_late first_early last_early
+    set late  [expr {$late + ($last_late - $first_late) / [llength $chain]}]
+    set early [expr {$early + ($last_early - $first_early) / [llength $chain]}]
+    incr count
+  }
+  if {!$count} {
+    error "clock_balance: no register group's chain to measure a delay stage on"
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# One round over the port registers. The sign-off's clocks check holds each
+# core_clk port register within its skew limit of their mean arrival at
+# every corner, and the port constraints count from that mean. In run t26
+# (extracted) 157 of 616 were over at FF, lane 7's first stage 78.6 ps
+# early, and 54 at SS, the worst late; on t29's global routes lane 7's
+# first stage was clocked 162 ps before the mean at SS. Each register
+# gets the count of delay stages (TRUNK_DELAY_BUFFER, at its clock pin)
+# that makes the larger of its two corners' offsets from the mean least,
+# when that gains over PORT_BALANCE_MIN_PS; registers of one clock net with
+# the same count share the stages. A stage counts as the groups' chain
+# stage measured on the same parasitics. Late registers are reported only.
+# Returns the report lines and the count of stages added.
+proc balance_ports_round {label apply} {
+  set pins [balance_port_pins [env_list CORE_PORT_PATTERNS]]
+  lassign [balance_mean $pins "the port registers"] target_late target_early count
+  lassign [balance_chain_stage] step_late step_early
+  set gain_least $::env(PORT_BALANCE_MIN_PS)
+  set plan [dict create]
+  set worst_before 0.0
+  set worst_after  0.0
+  set moved 0
+  foreach pin $pins {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+      continue
+    }
+    set off_late  [expr {$late - $target_late}]
+    set off_early [expr {$early - $target_early}]
+    set before [expr {max(abs($off_late), abs($off_early))}]
+    set best 0
+    set best_value $before
+    for {set stages 1} {$stages <= $::env(PORT_STAGE_MAX)} {incr stages} {
+      set value [expr {max(abs($off_late + $stages * $step_late), abs($off_early + $stages * $step_early))}]
+      if {$value < $best_value} {
+        set best $stages
+        set best_value $value
+      }
+    }
+    if {$before - $best_value < $gain_least} {
+      set best 0
+      set best_value $before
+    }
+    set worst_before [expr {max($worst_before, $before)}]
+    set worst_after  [expr {max($worst_after, $best_value)}]
+    if {$best > 0} {
+      incr moved
+      set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+      dict lappend plan [list $net $best] [get_full_name $pin]
+    }
+  }
+  set lines [list [format "%-8s port registers: %d, mean SS %.1f FF %.1f ps, stage %.1f/%.1f ps; largest offset %.1f ps, planned %.1f ps; %d registers to delay" \
+    $label $count $target_late $target_early $step_late $step_early $worst_before $worst_after $moved]]
+  set added 0
+  set new_cells {}
+  if {$apply} {
+    foreach key [dict keys $plan] {
+      lassign $key net stages
+      set loads [dict get $plan $key]
+      lappend ::balance_touched_nets $net
+      # The stages stand at the registers' centre, one pitch apart. Names
+      # hold brackets, which get_pins would read as patterns.
+      set load_pins [lmap name $loads {sta::find_pin $name}]
+      set sum_x 0
+      set sum_y 0
+      foreach pin $load_pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set cx [expr {$sum_x / [llength $loads]}]
+      set cy [expr {$sum_y / [llength $loads]}]
+      # ... at the register nearest to it, since the centre of registers on
+      # two sides of a slice lies over the slice (insert_buffer then stopped
+      # in the placer's legal position search on t29's global routes)
+      set nearest ""
+      foreach pin $load_pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set x $px
+          set y $py
+        }
+      }
+      for {set index 0} {$index < $stages} {incr index} {
+        lassign [trunk_spread $x $y $index] sx sy
+        set name [format "port_delay_%04d" [incr ::balance_port_count]]
+        insert_buffer -buffer_cell $::env(TRUNK_DELAY_BUFFER) -load_pins $load_pins \
+          -location [list [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy]] \
+          -buffer_name $name -net_name ${name}_net
+        # insert_buffer may append a number to the name: the new stage is
+        # the driver of the first load's net
+        set stage [balance_net_driver [[sta::sta_to_db_pin [lindex $load_pins 0]] getNet]]
+        if {$stage eq "NULL" || ![string match ${name}* [$stage getName]]} {
+          error "clock_balance: insert_buffer made no $name ahead of [lindex $loads 0]"
+        }
+        [[$stage findITerm Y] getNet] setSigType CLOCK
+        lappend new_cells $stage
+        # The next stage goes in ahead of this one
+        set load_pins [list [sta::find_pin [$stage getName]/A]]
+        incr added
+      }
+      lappend lines [format "%-8s port net %-48s %3d registers, %d stages" $label $net [llength $loads] $stages]
+    }
+    if {[llength $new_cells]} {
+      global_connect
+    }
+  }
+  lappend lines [format "%-8s port registers: %d stages added" $label $added]
+  return [list $lines $added]
+}
+set ::balance_port_count 0
 set ::balance_shift_count 0
 # Names of the nets whose loads the balance changed, for a caller that
 # routes them again (a name may since have gone with its net)

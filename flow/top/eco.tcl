@@ -65,6 +65,22 @@ summary $report "eco_in   slew and capacitance violators:\n$violators"
 # Repair
 # ----------------------------------------------------------------------------
 
+# The placer's grid is set up by one legalisation with every cell locked
+# (nothing moves): without it, insert_buffer stopped in the placer's legal
+# position search (Opendp::pointOffMacro, floating point exception) on t29's
+# global routes
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 # What every instance is before the repair, so that changed ones are found
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -257,6 +273,12 @@ if {$::env(ECO_BALANCE)} {
   lassign [balance_groups_round eco_bal $::env(BALANCE_GROUPS)] lines moved
   lassign [balance_shift_round eco_bal 1] shift_lines shift_moved
   summary $report [join [concat $lines $shift_lines] "\n"]
+}
+# Port registers against their own mean (clock_balance.tcl), on the same
+# extraction, ahead of the hold mend, which then sees their new clock
+if {$::env(ECO_PORT_BALANCE)} {
+  lassign [balance_ports_round eco_port 1] lines added
+  summary $report [join $lines "\n"]
 }
 
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]

@@ -70,9 +70,10 @@ puts "pdn: landings every [microns $landing_pitch] um, first VDD at [microns $la
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2, M5 straps over the top's own rows, and an M8/M9 mesh
-# that takes the bumps. The M5 straps stand at the slice's 5.4 um pitch,
-# two pairs in each channel: at 10.8 um the first routed top read its worst
-# static drop (42.6% on VDD) in the channels, where one pair fed the cells.
+# that takes the bumps. The M5 straps stood at the slice's 5.4 um pitch,
+# two pairs in each channel (at 10.8 um the first routed top read its worst
+# static drop, 42.6% on VDD, in the channels, where one pair fed the cells),
+# and now at half of it (below).
 # Cuts above M5 stand at least 0.114 um apart, which meets the V6 and V8
 # spacing that pdngen's default arrays break. The M9 straps cross the
 # slices at their pin shapes.
@@ -85,13 +86,20 @@ set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -nets {VDD VSS} -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -nets {VDD VSS} -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+# M5 pairs every 2.7 um: in runs t24 and t26 the worst drop of each net lay
+# where clock buffers or delay stages stand close together in a channel, and
+# their current ran along the 18 nm M1 and M2 rails to straps 5.4 um apart
+add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12  -spacing 0.072 -pitch 2.7  -offset 1.5
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width 1.6   -spacing 3.4   -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# A stack from M5 to M8 leaves a pad on M6 as tall as the M8 strap is wide
+# (1.6 um), and the deck allows M6 640 nm across its direction (M6.W.2:
+# 430 markers in the drc windows of run t26). Five rows of cuts at 0.114 um
+# keep the pads near 0.5 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Over each slice, M8 straps run in the 4.7 um gaps between the slice's M6
@@ -110,7 +118,11 @@ define_pdn_grid -name slices -macro -cells bf_slice -voltage_domains CORE -halo 
   -starts_with POWER
 add_pdn_stripe -grid slices -layer M8 -nets {VDD VSS} -width 1.0 -spacing 1.0 -pitch $m8_pitch \
   -offset $m8_offset
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
+# Likewise a stack from M6 to M9 leaves an M7 pad as wide as the M9 strap
+# (1.6 um), against 640 nm for M7 across its direction (M7.W.2). On the
+# slices' 0.288 um M6 straps the V6 cuts are the kit's 0.288 um power bars,
+# so the pad spans (columns - 1) x 0.114 + 0.288 um: four columns, 0.630 um.
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -125,7 +137,7 @@ add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name pll -macro -cells [[$pll getMaster] getName] -voltage_domains CORE \
   -halo {10 10 10 10} -grid_over_boundary
 add_pdn_stripe -grid pll -layer M9 -nets {VDDA VSSA} -width 1.6 -spacing 0.9 -pitch 5.0  -offset 2.0
-add_pdn_connect -grid pll -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid pll -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
