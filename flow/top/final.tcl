@@ -56,6 +56,7 @@ write_verilog -remove_cells $physical $::env(VERILOG_OUT)
 set_top_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir $::env(ROUTE_WORK)
 set spef $::env(ROUTE_WORK)/final.spef
 write_spef $spef
 foreach corner $corners {
