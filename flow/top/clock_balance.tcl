@@ -596,6 +596,129 @@ proc balance_ports_round {label apply} {
   return [list $lines $added]
 }
 set ::balance_port_count 0
+# ----------------------------------------------------------------------------
+# Clock nets with register pins among buffers
+# ----------------------------------------------------------------------------
+
+# The global router keeps a clock net on the clock layers only when no
+# register's clock pin hangs on it; a net that drives both buffers and
+# registers is routed as a signal. In runs t26 and t29 the tree builder's
+# net clknet_1_1_0_cfg_tree_clk_regs fed five leaf buffers and two flops
+# 260 um apart on the die's south edge, and took 415 um of M2 and M3
+# (274 and 142 um): 788 ps of slew at the leaf buffers and the cfg reset
+# synchroniser, sign-off's worst slew. Such a net spanning over SPAN_UM
+# gets a buffer (CELL) ahead of each cluster of its register pins (pins
+# within CLUSTER_UM of the cluster's first), standing at the cluster's
+# pin nearest its centre, so that the net itself drives buffers alone.
+# Returns the report lines and the count of buffers.
+proc clock_register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [expr {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}]
+}
+
+proc split_clock_leaves {label span_um cluster_um cell} {
+  set block [ord::get_db_block]
+  set span    [dbu $span_um]
+  set cluster [dbu $cluster_um]
+  set lines {}
+  set added 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set registers {}
+    set others 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[clock_register_pin $iterm]} {
+        lappend registers [list $iterm $x $y]
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || !$others || ![llength $xs]} {
+      continue
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent <= $span} {
+      continue
+    }
+    incr nets
+    # Clusters in order of x, each from its first pin
+    set clusters {}
+    foreach item [lsort -integer -index 1 $registers] {
+      lassign $item iterm x y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index 0] first fx fy
+        if {abs($x - $fx) + abs($y - $fy) <= $cluster} {
+          lset clusters $index [concat [lindex $clusters $index] [list $item]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $item]
+      }
+    }
+    foreach members $clusters {
+      set cx 0
+      set cy 0
+      foreach item $members {
+        incr cx [lindex $item 1]
+        incr cy [lindex $item 2]
+      }
+      set cx [expr {$cx / [llength $members]}]
+      set cy [expr {$cy / [llength $members]}]
+      set nearest ""
+      foreach item $members {
+        lassign $item iterm x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set bx $x
+          set by $y
+        }
+      }
+      set pins [lmap item $members {
+        set iterm [lindex $item 0]
+        sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set name [format "clock_leaf_%04d" [incr ::clock_leaf_count]]
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+        -buffer_name $name -net_name ${name}_net
+      set buffer [balance_net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+      if {$buffer eq "NULL" || ![string match ${name}* [$buffer getName]]} {
+        error "clock_balance: insert_buffer made no $name on [$net getName]"
+      }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr added
+    }
+    lappend ::balance_touched_nets [$net getName]
+    lappend lines [format "%-8s clock net %-44s %4.0f um across, %d register pins in %d clusters buffered" \
+      $label [$net getName] [ord::dbu_to_microns $extent] [llength $registers] [llength $clusters]]
+  }
+  if {$added} {
+    global_connect
+  }
+  lappend lines [format "%-8s clock nets with register pins among buffers over %.0f um: %d, %d buffers" \
+    $label $span_um $nets $added]
+  return [list $lines $added]
+}
+set ::clock_leaf_count 0
 set ::balance_shift_count 0
 # Names of the nets whose loads the balance changed, for a caller that
 # routes them again (a name may since have gone with its net)

@@ -261,6 +261,13 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
 }
 
 global_route -start_incremental
+# Clock nets that drive buffers and registers both go on the clock layers
+# once their registers hang on buffers of their own (clock_balance.tcl)
+if {$::env(CLOCK_LEAF_SPAN_UM) > 0} {
+  lassign [split_clock_leaves eco_leaf $::env(CLOCK_LEAF_SPAN_UM) $::env(CLOCK_LEAF_CLUSTER_UM) \
+    $::env(CLOCK_LEAF_BUFFER)] lines added
+  summary $report [join $lines "\n"]
+}
 # Clock balance on the extraction (clock_balance.tcl): the register groups
 # against the slice flops where BALANCE_GROUPS is 1 (otherwise only
 # reported; see global_route.tcl) and shift mode's trees against the core
