@@ -67,6 +67,8 @@ t26     top      GDS               -217.9    -23.9       -87.4        0         
 t26e    top      ECO route         -194.4    -22.0       -70.6        --        0        9,341
 t27     top      global route      -106.2    -13.5       -97.3        0         --       9,303
 t28     top      global route      -59.0     -6.78       -97.9        0         --       9,301
+t29     top      detailed route    -208.4    -23.6       -31.2        0         0        9,387
+t29e    top      ECO, GDS          -186.8    -21.8       -22.2        --        0        9,422
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -205,3 +207,8 @@ database, its columns the ECO's own extraction after its detailed route
 the spread delay stages on t25's placement, with and without the
 groups' balance on the global routes; their columns are the global
 routes after repair (``runs/t27_top_route.rst``).
+
+Run t29 takes t27's tree database through the route stage with the
+hold mend in chains; its columns are the ECO's first extraction of its
+routed database. Run t29e is the ECO and the final stage on it, its
+columns sign-off's partial run (``runs/t29_top_route.rst``).
