@@ -328,8 +328,14 @@ The cases are listed in the following table.
        -70.6 ps after the ECO (run t26e, not through sign-off). Tree stage
        of t27: hold at FF -76.4 ps against t25's -122.5 ps; global routes
        after repair, t28 (no group balance): setup -59.0 ps at SS, hold
-       -97.9 ps at FF. Run t15: setup -467.2 ps at SS and hold
-       -248.6 ps at FF. Open,
+       -97.9 ps at FF. Run t29 (t27's tree routed, hold mended in
+       chains, ``runs/t29_top_route.rst``): FF hold -36.7 ps on the
+       global routes after repair; extracted, setup -208.4 ps at SS on
+       the scatter bus into slice 7, which read -3.3 ps on the global
+       routes (the extraction reads about 30% more capacitance on its
+       long nets than the estimate). Run t29e (the ECO on it, sign-off's
+       partial run): setup -186.8 ps at SS, func hold -22.2 ps at FF. Run
+       t15: setup -467.2 ps at SS and hold -248.6 ps at FF. Open,
        pending rows ``bf_top:slack`` and ``flat_timing``.
    * - F3
      - The ``core_clk`` port registers lie up to 172 ps from their mean
@@ -362,7 +368,13 @@ The cases are listed in the following table.
        flat with r17's slice (``runs/t26_own_checks.txt``): ``east_clk``
        +84.8 ps at SS and ``west_clk`` +78.2 ps at FF from the port
        registers' mean, -9.4 ps of hold through the slice pins at FF.
-       Open, pending rows ``bf_top:clocks`` and ``flat_timing``.
+       Run t29e (sign-off, ``runs/t29_top_route.rst``): 1 of 616 port
+       registers over at SS (60.0 ps, lane 0's last stage in_ready,
+       late) and none at FF (46.3 ps). The ECO's port register balance
+       (``balance_ports_round``) found no register that delay stages
+       bring nearer the mean at both corners: a stage adds about twice
+       as much at SS as at FF. Open, pending rows ``bf_top:clocks`` and
+       ``flat_timing``.
    * - F4
      - An input port drives a clock-gate enable. ``lane7_tready`` reaches
        the gate of the port register of lane 7's skid buffer, -334 ps on
@@ -511,8 +523,13 @@ The cases are listed in the following table.
        and repair runs without gate cloning.
      - Sign-off electrical and clocks. Run t15: 457 pins over 320 ps
        (worst 2,006 ps), clock slew 1,753 ps at TT against 60 ps, pulse
-       width -332.5 ps. Open, pending rows ``bf_top:electrical``,
-       ``bf_top:clocks`` and ``bf_top:slack``.
+       width -332.5 ps. Run t29e: 136 pins over at SS, the worst 787.9 ps
+       on one ``cfg_clk`` tree net that drives five leaf buffers and two
+       flops; the global router keeps a clock net on the clock layers
+       only when no register pin hangs on it, and this one ran 415 um on
+       M2 and M3. The ECO now buffers the registers of such nets apart
+       (commit 28f9e3f, run t30e). Open, pending rows
+       ``bf_top:electrical``, ``bf_top:clocks`` and ``bf_top:slack``.
    * - F10
      - Two survivors of the top's mutant draw look reachable. In the draw
        over all modules, slice 4's weight credit count is read from slice

@@ -155,3 +155,18 @@ stages, its clock gate); ``u_status_shadow.q[146]`` hangs on the core
 trunk (tap 041) and its capture ``u_mirror`` on the register tree. The
 misses lie between particular branches of the two trees, which the
 balance of the trees' means does not see.
+
+Own checks on t29e (``runs/t29e_own_checks.txt``): flat func setup
+-310.5 ps at SS (sign-off's worst path, with the slice flat), func hold
+-20.8 ps at FF, shift setup -8.5 ps at SS and shift hold -15.1 ps at FF
+on the chains; ``west_clk`` and ``east_clk`` leave 59.5 and 86.9 ps
+after the port registers' mean at SS and 55.2 and 56.3 ps at FF. The
+tree stage (t27's, the same database) already put them late and could
+only delay: ``west_clk`` at 744.3 ps and ``east_clk`` at 807.5 ps
+against the port registers' 734.6 ps, each taken from a leaf net of the
+core trunk (``east_clk``'s nearest register 104.6 um away), with no
+delay stage. A forwarded clock has to leave the tree above its leaves
+to be delayed to the mean; not yet changed. Clock insertion: 877.3 ps
+to the latest flop flat against 595 ps, the slice pins at 548.3 to
+600.4 ps against 370 ps, 293.4 to 295.7 ps inside the slices against
+225 ps.
