@@ -61,3 +61,63 @@ Changes (``flow/top/pdn.tcl``):
 * the M5 pairs stand every 2.7 um (was 5.4 um): t24's and t26's worst
   static drop lay where delay stages or clock buffers stand close in a
   channel and draw their current along the 18 nm M1 and M2 rails.
+
+Stages (t30)
+============
+
+Placement: setup +0.9 ps at SS (placement estimate). Tree stage: slice
+pins 503.1 to 514.8 ps (budget 370 ps), flops 683.2 to 809.4 ps; after
+the tree stage's repair setup -48.3 ps at SS, hold -54.3 ps at SS and
+-70.4 ps at FF (t27: -44.4, +27.3 and -76.4 ps). Shift session: the
+register tree took 8 and the reference tree 38 delay cells; shift hold
++9.1 ps at SS and +13.9 ps at FF after its repair.
+
+Global routes (the stage took 6,189 s at four threads, against t29's
+8,357 s)::
+
+   before repair   SS setup -271.1  SS hold -71.4  FF setup +77.0  FF hold -81.9 ps
+                   overflow 0, with the M5 pairs every 2.7 um
+   hold mend       round 1: 1,494 endpoints under 15 ps, 1,377 buffered
+                   round 2: 264, 56 buffered;  round 3: 212, 1 buffered
+                   2,435 hold buffers at endpoints
+   after repair    SS setup -50.6 (TNS -1.16 ns)  SS hold +10.5
+                   FF setup +128.2                FF hold -39.7 (TNS -0.25 ns)
+                   65,552 cells, 9,236.1 um2
+
+Detailed route: 0 markers, 47 minutes at twelve threads.
+
+Extraction (the ECO's first, ``eco_in``)::
+
+   SS setup -229.3 ps (TNS -18.03 ns)   SS hold -10.5 ps
+   FF setup +105.6 ps                   FF hold -50.6 ps (TNS -0.41 ns)
+
+ECO (t30e, commit 28f9e3f)
+==========================
+
+``eco.rpt``::
+
+   eco      477 slew drivers sized up
+   eco_leaf clock net clknet_leaf_20_clock_trunk_035_net   53 um across, 20 register pins in 3 clusters
+   eco_leaf clock net clknet_2_2_0_clock_trunk_039_net    229 um across,  1 register pin
+   eco_leaf clock net clknet_2_3__leaf_clock_trunk_051_net 136 um across, 10 register pins in 1 cluster
+   eco_leaf 3 nets, 5 buffers
+   eco_bal  groups: largest offset 58.9 ps from the slice flops' mean (reported only)
+   eco_bal  shift trees: cfg +6.5 ps, ref +24.3 ps from the core tree, 0 moved
+   eco_port port registers: 616, mean SS 731.7 FF 442.9 ps; largest offset 35.0 ps; 0 to delay
+   eco      157 hold buffers at endpoints
+   eco      639 cells new or changed, 1102 nets rerouted, every signal wire cleared
+
+The worst setup path of t30's extraction (read on its routed database
+with the ECO's ``eco_in`` SPEF) is again a bit of scatter bus stage 4
+into slice 7 (``q[62]`` to ``u_slice7/grid_data[62]``, -229.3 ps): the
+data path takes 918.1 ps of the 941.2 ps period, 198.4 ps of it in an
+``INVx4`` (``_56223_``) that drives 46.0 fF and two loads, this bit's
+path to slice 7 and another slice's, with a 254.9 ps edge, and the
+slice's pin sees the clock 360 ps before the bus stage's flop (365.5
+against 725.9 ps). t29's worst had the same form (``_56178_``). The
+bus stage's inverted outputs are shared by the two slices that a bus
+stage feeds, so one inverter stands between them; a driver for each
+slice, by cloning on the global routes or by a register stage for each
+slice row in the RTL, is the next change. The tree stage and the route
+stage repair with gate cloning off since run t15, when the tree
+stage's repair copied the ``cfg_clk`` tree's root.

@@ -37,16 +37,16 @@ Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r17 and its whole sign-off
 run, built by the flow of commit 6857ffa (its stages up to the route
 stage are r15's, whose flow for them is unchanged since e1a3ce1). Run
-t26 is the last top built to GDS: t25's tree database on r17's views
-(flow of commit 3fbad7f up to the tree stage) through the route stage
-split in two (commit bd29164) and the final stage, with sign-off's
-partial run and lvs on it and the ECO tried on its routed database
-(run t26e; `runs/t26_top_route.rst`, `runs/t26_top_signoff.txt`). Runs t27 and t28 try the tree
-stage's changes of commit 83637d4 on t25's placement and are judged on
-the global routes (`runs/t27_top_route.rst`); the route stage's
-changes after them (commits 116972e, f4dd78c) have not yet run.
-The testbench figures are from runs m11 and m12. CI (`.ci/run` in a clean clone with an
-empty HOME) is given below the lists.
+t29e is the last top built to GDS and through sign-off's partial run:
+t27's tree database (t25's placement on r17's views, tree stage of
+commit 83637d4) through the route stage of commit f4dd78c (run t29,
+the hold mend in chains) and the ECO and final stage of commit 6366eb4
+(`runs/t29_top_route.rst`, `runs/t29e_own_checks.txt`). Run t30 builds
+the top anew from the floorplan with the grid of commit 6366eb4, and
+t30e takes it through the ECO of commit 28f9e3f
+(`runs/t30_top_route.rst`). The testbench figures are from runs m11
+and m12. CI (`.ci/run` in a clean clone with an empty HOME) is given
+below the lists.
 
 Closed:
 - the slice is signed off on the current flow: the whole sign-off run of
@@ -65,11 +65,14 @@ Closed:
   output in any cycle of the eleven runs (run m12);
 - the top's route stage ends on its own: setup repair on the global
   routes ends, and hold there is mended in three bounded rounds of
-  buffers at endpoints in place of `repair_timing -hold` (runs t23 to
-  t28); each endpoint now gets a chain sized to its shortfall, which
-  has not yet run to its end (run t29's first round had not ended
-  after 70 minutes, against under half an hour for t28's, when these
-  figures were written);
+  buffer chains sized to each endpoint's shortfall, in place of
+  `repair_timing -hold` (runs t23 to t29): t29's global routes read
+  -36.7 ps of hold at FF after repair against t28's -97.9 ps with one
+  buffer a round, in a stage of 8,357 s at four threads;
+- port skew: on t29e (sign-off's partial run) the core_clk port
+  registers lie within 47 ps of their mean at FF (46.3 ps; t26: 157 of
+  616 over) and one of 616 is over at SS and TT (lane 0's last stage's
+  in_ready register, 60.0 ps, late);
 - the top's trunk estimate follows the extraction in resistance and
   capacitance (review finding F1, `runs/t24_top_route.rst`): t23's
   extraction shows the trunk at 11.87 ohm/um whatever its width and one
@@ -119,53 +122,52 @@ Closed:
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing. Routed and extracted, t26 reads setup -217.9 ps at
-  SS on a scatter bus stage's long buffered wire into slice 7, hold
-  -87.4 ps at FF between `cfg_clk` registers of `u_reg_port` that one
-  clock gate puts 188 ps apart, and shift hold -178.4 ps at FF and
-  -202.1 ps at SS between the register port's shadow and core registers
-  (sign-off's partial run, `runs/t26_top_route.rst`). The ECO on it
-  (t26e: 468 slew drivers sized, 445 hold buffers, a new detailed route)
-  reads -194.4 and -70.6 ps on its own extraction; its database has not
-  been through the final stage or sign-off. On t25's placement, the
-  east groups on the east tap took hold at FF after the tree stage from
-  -122.5 to -76.4 ps (t27), and leaving the groups unbalanced on the
-  global routes gives -59.0 ps of setup and -97.9 ps of hold there
-  after repair (t28), where hold is the `cfg_clk` scan paths above,
-  which the mend's one buffer a round could not cover; the route stage
-  now mends in chains sized to the shortfall (not yet run). Each
-  register group is still 28 to 66 ps early at FF when it meets its
-  target at SS, since its tree slows 1.6 to 1.9 times from FF to SS and
-  the slices' 1.42 times, and the group target should come from the
-  paths at the slice ports (findings F2, F3, F5);
-- electrical: 188 pins over the slew limit at SS on t26, the worst on
-  the `cfg_clk` tree (811 ps at a leaf buffer's input); the ECO's
-  report lists no violator though its slew step sized 468 drivers, so
-  that list is not to be read as none;
-- clocks on t26: port registers up to 60.0 ps from their mean at SS and
-  78.6 ps at FF against 47 ps, 13 clock pins over 60 ps of slew at TT
-  on the `cfg_clk` tree;
-- IR on t26: VDD 1.48% and VSS 1.28% against 1%, both at a buffer of
-  the clock tree below the west tap's clock gate group (1,523 flops),
-  in the channel where the tree builder's buffers stand together; t24's
-  worst point, 17 delay stages stacked at a tap, is spread in the tree
-  stage now (t27), and IR has not run on a top built so;
-- clock insertion (R6): the slice pins at 548 to 588 ps extracted in t26
-  against 370 ps, after four attempts (t18 to t20, t22), limited by the
-  trunk from the PLL corner to the farthest tap; the slice's own tree
-  reaches its flops at 290 ps against 225 ps (r17);
-- drc on t26: sign-off's drc was stopped after 70 of its 864 windows,
-  the band of the spine, whose reports held 41,382 markers, mostly via
-  width rules on M3, M5, M6 and M8 (V4.M5.AUX.2 12,066) and LIG and M4
-  spacing; their cause is not yet analysed (`runs/t26_top_signoff.txt`);
-- the top's sign-off: partial runs only (t24, t26; on t26 also lvs, IR
-  and the stopped drc). The project's flat timing and clock insertion
-  checks on t26 with r17's slice (`runs/t26_own_checks.txt`): func setup
-  -322.7 ps at SS on sign-off's worst path, whose capture inside slice 7
-  comes 101.8 ps after its pin and 179.5 ps before the launch, func hold
-  -87.4 ps at FF, shift hold -9.1 ps at FF on the chains, `east_clk`
-  84.8 ps after the port registers' mean at SS and `west_clk` 78.2 ps
-  after it at FF, and 896.7 ps to the latest flop against 595 ps flat;
+- the top's timing. Routed and extracted, t29e reads setup -186.8 ps at
+  SS (sign-off's partial run) on a bit of scatter bus stage 4 into
+  slice 7, whose data path passes an inverter shared with another
+  slice's bit and stands 360 ps of clock behind the bus stage's flop;
+  the global routes read that path at -3.3 ps (the extraction reads
+  about 30% more capacitance on its long nets). Func hold -22.2 ps at
+  FF on lane tready inputs, shift hold -188.3 ps at FF and -196.1 ps at
+  SS between `u_reg_port` registers on particular branches of the
+  `cfg_clk` and core trees (`runs/t29_top_route.rst`). t30, built anew
+  on the new grid, reads -229.3 ps and -50.6 ps extracted before its
+  ECO on the same kind of path; T30E_SLACK. Each register group stays
+  25 to 59 ps early against the slice flops' mean, reported only; the
+  group target should come from the paths at the slice ports (findings
+  F2, F3, F5);
+- electrical: 136 pins over the slew limit at SS on t29e, the worst
+  (788 ps) on one `cfg_clk` tree net with two flops among its buffers,
+  which the global router therefore routed 415 um on M2 and M3; the ECO
+  now buffers such registers apart (t30e: three nets, five buffers);
+  T30E_ELECTRICAL;
+- clocks: t29e's port registers pass at FF (46.3 ps) and one of 616
+  (lane 0's last stage's in_ready, late) is over at SS (60.0 ps)
+  against 47 ps; 13 clock pins over 60 ps of slew at TT on the same
+  `cfg_clk` net; T30E_CLOCKS. The ECO's port register balance finds
+  nothing to delay: a stage adds twice as much at SS as at FF;
+- the forwarded clocks leave 55 to 87 ps after the port registers' mean
+  (t29e, flat): the tree stage takes them from leaf nets that are
+  already late and can only delay;
+- IR: t26 read VDD 1.48% and VSS 1.28% against 1% at a clock buffer in
+  a channel; the grid now has M5 pairs every 2.7 um; T30IR;
+- clock insertion (R6): the slice pins at 548 to 600 ps extracted in
+  t29e against 370 ps, after four attempts (t18 to t20, t22), limited
+  by the trunk from the PLL corner to the farthest tap; the slice's own
+  tree reaches its flops at 290 ps against 225 ps (r17);
+- drc: no sign-off drc has ended on a top (864 windows; t26's was
+  stopped after 70). Of the markers in t26's windows, the only rule
+  that sign-off counts and the slice does not break is M6.W.2 on the
+  grid's M5 to M8 via stacks (430); the same stacks from the slices'
+  M6 to M9 left M7 pads 1.542 um wide (M7.W.2). The grid now bounds
+  both pads under 0.64 um (t30, `runs/t30_top_route.rst`); drc has not
+  run on it;
+- the top's sign-off: partial runs only. The project's flat timing and
+  clock insertion checks on t29e with r17's slice
+  (`runs/t29e_own_checks.txt`): func setup -310.5 ps at SS, func hold
+  -20.8 ps at FF, shift setup -8.5 ps at SS and shift hold -15.1 ps at
+  FF on the chains, and 877.3 ps to the latest flop against 595 ps
+  flat;
 - the hand-off views in `views/bf_top/` and the integration notes'
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
@@ -236,7 +238,11 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
 `build/` is best a link to a folder outside the checkout. A stage is
-rerun only when the content of its inputs changes.
+rerun only when the content of its inputs changes. A trial top built in
+another folder (`TOP_OUT=...`) is signed off from there with
+`signoff run signoff/bf_top.toml -D top=FOLDER`. `TOP_GROUTE_THREADS`
+sets the global route's thread count apart from the detailed route's
+(`TOP_ROUTE_THREADS`); each stage repeats exactly at a fixed count.
 
 The top's tree stage stops when the slice pins miss their 370 ps
 insertion budget, which every top since t15 does (see the open items);
