@@ -69,6 +69,8 @@ t27     top      global route      -106.2    -13.5       -97.3        0         
 t28     top      global route      -59.0     -6.78       -97.9        0         --       9,301
 t29     top      detailed route    -208.4    -23.6       -31.2        0         0        9,387
 t29e    top      ECO, GDS          -186.8    -21.8       -22.2        --        0        9,422
+t30     top      detailed route    -229.3    -18.0       -50.6        0         0        9,236
+t30e    top      ECO, GDS          -217.0    -16.7       -41.4        --        0        9,259
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -212,3 +214,9 @@ Run t29 takes t27's tree database through the route stage with the
 hold mend in chains; its columns are the ECO's first extraction of its
 routed database. Run t29e is the ECO and the final stage on it, its
 columns sign-off's partial run (``runs/t29_top_route.rst``).
+
+Run t30 builds the top anew from the floorplan with the grid of
+commit 6366eb4 (M5 pairs every 2.7 um, bounded via stacks); its columns
+are the ECO's first extraction of its routed database. Run t30e is the
+ECO of commit 28f9e3f on it and the final stage, its columns sign-off's
+partial run (``runs/t30_top_route.rst``).

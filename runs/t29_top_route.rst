@@ -170,3 +170,6 @@ to be delayed to the mean; not yet changed. Clock insertion: 877.3 ps
 to the latest flop flat against 595 ps, the slice pins at 548.3 to
 600.4 ps against 370 ps, 293.4 to 295.7 ps inside the slices against
 225 ps.
+
+Sign-off's lvs on t29e was started and stopped after about an hour,
+before its end, to give its cores to t30e's sign-off; it has no result.

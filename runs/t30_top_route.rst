@@ -106,6 +106,13 @@ ECO (t30e, commit 28f9e3f)
    eco_port port registers: 616, mean SS 731.7 FF 442.9 ps; largest offset 35.0 ps; 0 to delay
    eco      157 hold buffers at endpoints
    eco      639 cells new or changed, 1102 nets rerouted, every signal wire cleared
+   eco      drc markers 0
+   eco_out  SS setup -217.0 (TNS -16.63 ns)  SS hold +4.8  FF setup +125.6  FF hold -41.4 ps (TNS -0.21 ns)
+   eco_out  65,714 cells, 9,259.4 um2
+
+The cfg_clk tree's level-1 nets of t29 do not drive registers in t30's
+tree (its placement differs), so the split took other nets. FF hold
+after the ECO: -41.4 ps (t29e: -22.0 ps on the same measure).
 
 The worst setup path of t30's extraction (read on its routed database
 with the ECO's ``eco_in`` SPEF) is again a bit of scatter bus stage 4
@@ -121,3 +128,38 @@ slice, by cloning on the global routes or by a register stage for each
 slice row in the RTL, is the next change. The tree stage and the route
 stage repair with gate cloning off since run t15, when the tree
 stage's repair copied the ``cfg_clk`` tree's root.
+
+Final stage (t30e, from the ECO)::
+
+   final    SS setup -217.0 (TNS -16.80 ns)  SS hold +4.8
+            FF setup +119.5                  FF hold -41.4 (TNS -0.20 ns)
+   final    insertion at 8 slice pins 451.7 to 534.8 ps (budget 370 ps)
+   final    insertion at 8570 flops 681.5 to 827.0 ps, spread 145.5 ps
+   final    65,714 cells, 9,259.4 um2; layout picture doc/images/bf_top_route.png
+
+Sign-off on t30e (partial run)
+==============================
+
+``signoff run signoff/bf_top.toml -D top=build/work/top_t30e/out -j 4
+--only parasitics,slack,clocks,electrical,crossings`` (signoff 1.6d),
+run beside sign-off's ir on the same layout::
+
+   PASS  crossings    12 of 12
+   PASS  parasitics   3 of 3
+   OPEN  slack        24 of 30
+     setup/func/SS  -217.0 ps  u_scatter.g_bus[4] q[19] to u_slice3/grid_data[19]; 221 of 20115 miss (16.67 ns)
+     hold/func/TT    -25.9 ps  u_power_ctl multiplier 0 rows q[101] to product q[50]; 4 miss
+     hold/func/FF    -41.4 ps  the same path; 17 miss (0.21 ns)
+     hold/shift/SS  -106.9 ps  u_reg_port.u_status_shadow q[123] to u_mirror q[123]; 221 miss
+     hold/shift/TT  -114.7 ps  u_config_shadow q[85] to u_config_core q[85]; 263 miss
+     hold/shift/FF  -158.9 ps  u_config_shadow q[5] to u_config_core q[5]; 246 miss
+   OPEN  electrical   7 of 13
+     slew/func/SS  152 pins over, worst spine_repeater_54/A 751.6 ps, spine_repeater_64/A 541.2 ps
+     slew/func/TT  105 over; slew/func/FF 89 over (the same pins in shift)
+
+The ``cfg_clk`` tree's slews are gone from the worst pins; the worst
+are now inputs of two spine repeaters (the repeaters that the route
+stage puts in the spine on nets that would cross a slice). Func hold at
+FF is down to 17 endpoints, all inside one multiplier of
+``u_power_ctl``, whose setup left the hold mend no room. Sign-off's
+clocks check had not ended when this record was written.

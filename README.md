@@ -12,7 +12,7 @@ copies of the hardened slice `bf_slice` (nine SRAMs each, 72 in all) and
 the fractional-N PLL `fracn_pll`, whose views are written here from its
 data sheet.
 
-Routed top (run t26, left) and routed slice (run r17, right): the top's
+Routed top (run t30e, left) and routed slice (run r17, right): the top's
 own cells and wires in the spine between the two slice rows, in the east
 strip and in the channels at the slice pins, with the slices as plain
 blocks and the PLL in the southeast corner; in the slice, the SRAM tiers, the
@@ -132,7 +132,10 @@ Open (each row in `signoff/pending`):
   SS between `u_reg_port` registers on particular branches of the
   `cfg_clk` and core trees (`runs/t29_top_route.rst`). t30, built anew
   on the new grid, reads -229.3 ps and -50.6 ps extracted before its
-  ECO on the same kind of path; T30E_SLACK. Each register group stays
+  ECO on the same kind of path, and after its ECO (t30e, sign-off's
+  partial run) setup -217.0 ps at SS into slice 3, func hold -41.4 ps
+  at FF on 17 endpoints inside one `power_ctl` multiplier and shift
+  hold -158.9 ps at FF (`runs/t30_top_route.rst`). Each register group stays
   25 to 59 ps early against the slice flops' mean, reported only; the
   group target should come from the paths at the slice ports (findings
   F2, F3, F5);
@@ -140,17 +143,20 @@ Open (each row in `signoff/pending`):
   (788 ps) on one `cfg_clk` tree net with two flops among its buffers,
   which the global router therefore routed 415 um on M2 and M3; the ECO
   now buffers such registers apart (t30e: three nets, five buffers);
-  T30E_ELECTRICAL;
+  t30e has 152 pins over at SS, the worst 751.6 ps at the input of a
+  spine repeater, and none of the `cfg_clk` tree's;
 - clocks: t29e's port registers pass at FF (46.3 ps) and one of 616
   (lane 0's last stage's in_ready, late) is over at SS (60.0 ps)
   against 47 ps; 13 clock pins over 60 ps of slew at TT on the same
-  `cfg_clk` net; T30E_CLOCKS. The ECO's port register balance finds
+  `cfg_clk` net; sign-off's clocks check on t30e had not ended when
+  these lines were written. The ECO's port register balance finds
   nothing to delay: a stage adds twice as much at SS as at FF;
 - the forwarded clocks leave 55 to 87 ps after the port registers' mean
   (t29e, flat): the tree stage takes them from leaf nets that are
   already late and can only delay;
 - IR: t26 read VDD 1.48% and VSS 1.28% against 1% at a clock buffer in
-  a channel; the grid now has M5 pairs every 2.7 um; T30IR;
+  a channel; the grid now has M5 pairs every 2.7 um (t30), and
+  sign-off's ir on t30e had not ended when these lines were written;
 - clock insertion (R6): the slice pins at 548 to 600 ps extracted in
   t29e against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
@@ -172,8 +178,8 @@ Open (each row in `signoff/pending`):
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
 
-CI passed all eight steps on 3c71d19; the commits after it change
-documents and records only.
+CI passed all eight steps on 28f9e3f; the commits after it change
+documents, records, the layout picture and the pending list only.
 
 ## Targets and measured results
 
