@@ -510,6 +510,9 @@ The cases are listed in the following table.
        top built so. Run t26 (sign-off's ir, ``runs/t26_top_signoff.txt``):
        VDD 1.48% and VSS 1.28%, both worst at a buffer of the clock tree
        below the west tap's clock gate group, in the channel beside it.
+       The top's grid now has its M5 pairs every 2.7 um (was 5.4 um) and
+       via stacks bounded for the deck's M6 and M7 width rules (run t30,
+       ``runs/t30_top_route.rst``).
        Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``
