@@ -161,5 +161,25 @@ The ``cfg_clk`` tree's slews are gone from the worst pins; the worst
 are now inputs of two spine repeaters (the repeaters that the route
 stage puts in the spine on nets that would cross a slice). Func hold at
 FF is down to 17 endpoints, all inside one multiplier of
-``u_power_ctl``, whose setup left the hold mend no room. Sign-off's
-clocks check had not ended when this record was written.
+``u_power_ctl``, whose setup left the hold mend no room.
+
+Clocks (same run)::
+
+   OPEN  clocks  11 of 13
+     port_skew/func/SS/core_clk  29.5 ps (at most 47.1), 0 of 616 over
+     port_skew/func/TT/core_clk  24.4 ps, 0 over
+     port_skew/func/FF/core_clk  22.5 ps, 0 over
+     slew/func/TT and slew/shift/TT  104.9 ps (at most 60) at lane 3's first
+                                     stage out_valid register, 7 of 9247 pins over
+
+Sign-off's ir (``--only ir``, the same layout)::
+
+   OPEN  ir  3 of 4
+     drop/VDD   0.680 % (at most 1), 4.76 mV at clock_trunk_217 (186.1, 125.0)
+     drop/VSS   0.753 % (at most 1), 5.27 mV at clock_trunk_061 (370.6, 134.5)
+     drop/VDDA  1.0023 %, 7.02 mV at u_pll: fails by 0.0023 points
+     drop/VSSA  0.718 %
+
+VDD and VSS pass with the M5 pairs every 2.7 um (t26: 1.48% and
+1.28%). The PLL's own supply is unchanged by the grid, and its drop
+sits at the limit.

@@ -148,15 +148,17 @@ Open (each row in `signoff/pending`):
 - clocks: t29e's port registers pass at FF (46.3 ps) and one of 616
   (lane 0's last stage's in_ready, late) is over at SS (60.0 ps)
   against 47 ps; 13 clock pins over 60 ps of slew at TT on the same
-  `cfg_clk` net; sign-off's clocks check on t30e had not ended when
-  these lines were written. The ECO's port register balance finds
+  `cfg_clk` net. On t30e every port register is within 47 ps of the
+  mean at every corner (at most 29.5 ps) and 7 clock pins are over
+  60 ps of slew at TT (104.9 ps at a lane register). The ECO's port
+  register balance finds
   nothing to delay: a stage adds twice as much at SS as at FF;
 - the forwarded clocks leave 55 to 87 ps after the port registers' mean
   (t29e, flat): the tree stage takes them from leaf nets that are
   already late and can only delay;
-- IR: t26 read VDD 1.48% and VSS 1.28% against 1% at a clock buffer in
-  a channel; the grid now has M5 pairs every 2.7 um (t30), and
-  sign-off's ir on t30e had not ended when these lines were written;
+- IR: with the M5 pairs every 2.7 um, t30e's VDD (0.68%) and VSS
+  (0.75%) pass (t26: 1.48% and 1.28%); VDDA reads 1.0023% against 1%
+  at the PLL, whose straps are unchanged;
 - clock insertion (R6): the slice pins at 548 to 600 ps extracted in
   t29e against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
