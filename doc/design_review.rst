@@ -373,7 +373,9 @@ The cases are listed in the following table.
        late) and none at FF (46.3 ps). The ECO's port register balance
        (``balance_ports_round``) found no register that delay stages
        bring nearer the mean at both corners: a stage adds about twice
-       as much at SS as at FF. Open, pending rows ``bf_top:clocks`` and
+       as much at SS as at FF. Run t30e (sign-off): every port register
+       within 29.5 ps of the mean at SS, TT and FF, passes. Open for the
+       forwarded clocks, pending rows ``bf_top:clocks`` and
        ``flat_timing``.
    * - F4
      - An input port drives a clock-gate enable. ``lane7_tready`` reaches
@@ -512,7 +514,9 @@ The cases are listed in the following table.
        below the west tap's clock gate group, in the channel beside it.
        The top's grid now has its M5 pairs every 2.7 um (was 5.4 um) and
        via stacks bounded for the deck's M6 and M7 width rules (run t30,
-       ``runs/t30_top_route.rst``).
+       ``runs/t30_top_route.rst``). Run t30e (sign-off's ir): VDD 0.68%
+       and VSS 0.75%, both pass; VDDA 1.0023% at the PLL. Open, pending
+       row ``bf_top:ir`` (VDDA).
        Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``

@@ -69,10 +69,12 @@ Closed:
   `repair_timing -hold` (runs t23 to t29): t29's global routes read
   -36.7 ps of hold at FF after repair against t28's -97.9 ps with one
   buffer a round, in a stage of 8,357 s at four threads;
-- port skew: on t29e (sign-off's partial run) the core_clk port
-  registers lie within 47 ps of their mean at FF (46.3 ps; t26: 157 of
-  616 over) and one of 616 is over at SS and TT (lane 0's last stage's
-  in_ready register, 60.0 ps, late);
+- port skew: on t30e (sign-off's partial run) every core_clk port
+  register lies within 47 ps of their mean at SS, TT and FF (at most
+  29.5 ps; t26: 54 and 157 of 616 over), and on t29e at FF;
+- static drop of the digital supplies: on t30e VDD reads 0.68% and VSS
+  0.75% against 1% in sign-off's ir, with the grid's M5 pairs every
+  2.7 um (t26: 1.48% and 1.28%); VDDA stays open (below);
 - the top's trunk estimate follows the extraction in resistance and
   capacitance (review finding F1, `runs/t24_top_route.rst`): t23's
   extraction shows the trunk at 11.87 ohm/um whatever its width and one
