@@ -517,7 +517,6 @@ The cases are listed in the following table.
        ``runs/t30_top_route.rst``). Run t30e (sign-off's ir): VDD 0.68%
        and VSS 0.75%, both pass; VDDA 1.0023% at the PLL. Open, pending
        row ``bf_top:ir`` (VDDA).
-       Open, pending row ``bf_top:ir``.
    * - F9
      - Setup repair in the tree stage cloned the root of the ``cfg_clk``
        tree onto an unbuffered net of 159 clock pins at 2 ns of slew
