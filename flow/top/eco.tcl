@@ -211,13 +211,13 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
     lassign $item pin hold
     set setup [get_property $pin slack_max]
     if {$setup > $setup_spare} {
-      lappend pins [list $pin $setup]
+      lappend pins [list $pin $setup $hold]
     } else {
       puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps too small for a buffer"
     }
   }
   foreach item $pins {
-    lassign $item pin setup
+    lassign $item pin setup hold
     set db_pin [sta::sta_to_db_pin $pin]
     lassign [[$db_pin getInst] getLocation] x y
     # On a net that forks, a buffer at an endpoint far from the driver leaves
@@ -251,11 +251,28 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
         set y $driver_y
       }
     }
-    incr count
+    # As many buffers as the shortfall needs at one buffer's delay at FF,
+    # as far as setup keeps its spare at one buffer's delay at SS
+    # (HOLD_BUFFER_STEP_PS), as the route stage does. With one buffer an
+    # endpoint, run t30e left 17 endpoints of a power_ctl multiplier at
+    # -41.4 ps at FF (rows to product, 150 ps of skew between two trunk
+    # taps).
+    lassign $::env(HOLD_BUFFER_STEP_PS) step_fast step_slow
+    set need   [expr {int(ceil(($margin - $hold) / $step_fast))}]
+    set room   [expr {int(floor(($setup - $setup_spare) / $step_slow))}]
+    set chain  [expr {max(1, min($need, $room, $::env(HOLD_CHAIN_MAX)))}]
+    # The cell chosen above is inserted last, so that it drives the pin
+    set cells  [concat [lrepeat [expr {$chain - 1}] $buffer] [list $cell]]
     lappend mended [get_full_name $pin]
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    foreach one $cells {
+      incr count
+      insert_buffer -buffer_cell $one -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    if {$chain > 1} {
+      puts [format "eco: %s hold %.1f ps, setup %.1f ps: %d buffers" [get_full_name $pin] $hold $setup $chain]
+    }
   }
   return $mended
 }

@@ -4,6 +4,7 @@
 
 source flow/top/load.tcl
 source flow/lib/checks.tcl
+source flow/top/bus_place.tcl
 
 load_top_stage $::env(STAGE_IN)
 set faults [read_constraints $::env(SDC)]
@@ -14,12 +15,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The bus stages stand at their taps by design (bus_place.tcl)
+set bus_count [place_bus_stages]
+if {$bus_count == 0} {
+  error "global_place: no bus stage cell placed"
+}
+
 global_placement \
   -timing_driven \
   -routability_driven \
   -density $::env(PLACE_DENSITY) \
   -pad_left 1 \
   -pad_right 1
+
+puts "bus_place: [release_bus_stages] cells released for legalisation"
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
