@@ -305,6 +305,109 @@ if {$::env(ECO_PORT_BALANCE)} {
   summary $report [join $lines "\n"]
 }
 
+# Shift mode hold. The tree stage mends shift hold once (shift_hold.tcl),
+# with scan_en held at 1, which leaves the scan flops' D checks untimed
+# there; the route stage and this ECO time the functional mode. Run
+# t30e's sign-off read shift hold at -158.9 ps at FF on the 164 D pins of
+# u_reg_port's config_core registers, each fed by its cfg_clk shadow
+# register (in shift mode both trees carry scan_clk, the core register
+# group stands about 50 ps after the shadow registers on average and up
+# to 100 ps, and the derates take about 50 ps more on the trees' uncommon
+# parts), and -106.9 ps at SS on its mirror registers. The shift SDC
+# cannot be read beside the functional one in one session, so
+# shift_ends.tcl lists the shift endpoints under the margin, D pins
+# included, in a process of its own, on this database as it stands
+# (balance stages in) and the input extraction. Each gets as many buffers as its
+# worse corner's shortfall needs (HOLD_BUFFER_STEP_PS at FF and SS), as
+# far as its functional setup keeps the spare at SS, up to
+# ECO_SHIFT_CHAIN_MAX, ahead of the functional mend, which then sees them.
+proc read_shift_ends {path} {
+  if {![file exists $path]} {
+    error "eco: no shift endpoint list $path"
+  }
+  set lines [split [string trim [read [set handle [open $path]]]] "\n"]
+  close $handle
+  set last [lindex $lines end]
+  if {![regexp {^end (\d+)$} $last -> count] || $count != [llength $lines] - 1} {
+    error "eco: shift endpoint list $path is cut ($last)"
+  }
+  set ends {}
+  foreach line [lrange $lines 0 end-1] {
+    if {[llength $line] != 3} {
+      error "eco: shift endpoint list: unread line '$line'"
+    }
+    lappend ends $line
+  }
+  return $ends
+}
+
+proc mend_shift_hold {ends buffer margin setup_spare chain_max prefix} {
+  lassign $::env(HOLD_BUFFER_STEP_PS) step_fast step_slow
+  set count 0
+  set mended 0
+  set lines {}
+  foreach item $ends {
+    lassign $item name slack_ss slack_ff
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend lines "eco_shift $name: a port, not mended (SS $slack_ss, FF $slack_ff ps)"
+      continue
+    }
+    set need 0
+    foreach {slack step} [list $slack_ss $step_slow $slack_ff $step_fast] {
+      if {$slack ne "NA" && $slack < $margin} {
+        set need [expr {max($need, int(ceil(($margin - $slack) / $step)))}]
+      }
+    }
+    if {$need == 0} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set room  [expr {int(floor(($setup - $setup_spare) / $step_slow))}]
+    set chain [expr {min($need, $room, $chain_max)}]
+    if {$chain < 1} {
+      lappend lines [format "eco_shift %s: SS %s, FF %s ps, functional setup %.1f ps too small for a buffer" \
+        $name $slack_ss $slack_ff $setup]
+      continue
+    }
+    if {$chain < $need} {
+      lappend lines [format "eco_shift %s: SS %s, FF %s ps needs %d buffers, %d put in (setup %.1f ps, at most %d)" \
+        $name $slack_ss $slack_ff $need $chain $setup $chain_max]
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$db_pin getInst] getLocation] x y
+    }
+    for {set index 0} {$index < $chain} {incr index} {
+      incr count
+      insert_buffer -buffer_cell $buffer -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    incr mended
+  }
+  lappend lines "eco_shift [llength $ends] shift endpoints under $margin ps, $mended mended with $count buffers"
+  return $lines
+}
+
+if {$::env(ECO_SHIFT_HOLD)} {
+  set shift_db   $work/eco_shift.odb
+  set shift_list $work/shift_ends.txt
+  file delete -force $shift_list
+  write_db $shift_db
+  if {[catch {exec env STAGE_IN=$shift_db SPEF=$work/eco_in.spef SHIFT_SDC=$::env(SHIFT_SDC) \
+                ENDS_MARGIN_PS=$::env(ECO_HOLD_MARGIN_PS) ENDS_OUT=$shift_list \
+                openroad -threads 2 -no_init -no_splash -exit flow/top/shift_ends.tcl \
+                > $work/shift_ends.log 2>@1} message]} {
+    error "eco: shift_ends.tcl failed ($message), see $work/shift_ends.log"
+  }
+  set shift_lines [mend_shift_hold [read_shift_ends $shift_list] $::env(ECO_HOLD_BUFFER) \
+    $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) $::env(ECO_SHIFT_CHAIN_MAX) eco_shift_hold]
+  summary $report [join $shift_lines "\n"]
+  file delete -force $shift_db
+}
+
 set mended [mend_hold $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_MEND_SETUP_PS) eco_hold]
 summary $report "eco      [llength $mended] hold buffers at endpoints"
 
