@@ -13,9 +13,14 @@ set block [ord::get_db_block]
 
 # Shift mode alone, as sign-off reads it. The functional mode was repaired
 # by the tree stage, and the route stage repairs it again on the global
-# routes, which checks functional setup after this stage.
+# routes, which checks functional setup after this stage. scan_en is freed
+# from the SDC's case analysis, as in the functional mode
+# (read_flow_constraints): held at 1 it leaves the scan flops' D checks
+# untimed here, while sign-off times a scan flop's D in shift mode as well
+# as SI (run t30e: -158.9 ps at FF on u_reg_port's config_core D pins,
+# which this session had read as unconstrained).
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+read_flow_constraints $::env(SHIFT_SDC) $::env(SCAN_ENABLE_PORT)
 set_top_rc
 lassign $::env(TRUNK_WIRE_RC) resistance capacitance
 set_wire_rc -clock -resistance $resistance -capacitance $capacitance
