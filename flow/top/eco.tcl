@@ -277,6 +277,81 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
   return $mended
 }
 
+# Register clock pins over ECO_CLOCK_SLEW_PS at SS on the extraction get a
+# buffer of their own for each cluster of them within CLOCK_LEAF_CLUSTER_UM
+# on their net, beside the cluster, so that the long wire of the leaf net
+# ends at a buffer and the registers hang on a short one. Sign-off's clocks
+# check reads clock pin slews at TT against 60 ps; on t30e seven pins were
+# over (104.9 ps at a lane register), each at the far end of a leaf net,
+# and their slew is that of the wire: it read within 2.5 ps of it at SS
+# and FF, so a larger driver would not mend it.
+proc mend_clock_slews {label limit_ps cluster_um cell} {
+  set block   [ord::get_db_block]
+  set cluster [dbu $cluster_um]
+  set over    [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![clock_register_pin $iterm]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit_ps} {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend over [$net getName] [list $iterm $x $y $pin $slew]
+      }
+    }
+  }
+  set lines {}
+  set added 0
+  foreach name [lsort [dict keys $over]] {
+    set clusters {}
+    foreach item [lsort -integer -index 1 [dict get $over $name]] {
+      lassign $item iterm x y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index 0] - fx fy
+        if {abs($x - $fx) + abs($y - $fy) <= $cluster} {
+          lset clusters $index [concat [lindex $clusters $index] [list $item]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $item]
+      }
+    }
+    foreach members $clusters {
+      set cx [expr {[tcl::mathop::+ 0 {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
+      set cy [expr {[tcl::mathop::+ 0 {*}[lmap item $members {lindex $item 2}]] / [llength $members]}]
+      set worst [tcl::mathfunc::max {*}[lmap item $members {lindex $item 4}]]
+      set buffer_name [format "clock_slew_%04d" [incr ::clock_slew_count]]
+      insert_buffer -buffer_cell $cell -load_pins [lmap item $members {lindex $item 3}] \
+        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set buffer [balance_net_driver [[lindex $members 0 0] getNet]]
+      if {$buffer eq "NULL" || ![string match ${buffer_name}* [$buffer getName]]} {
+        error "eco: insert_buffer made no $buffer_name on $name"
+      }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr added
+      lappend lines [format "%-8s clock net %-44s %d register pins up to %.1f ps at SS, one buffer" \
+        $label $name [llength $members] $worst]
+    }
+    lappend ::balance_touched_nets $name
+  }
+  lappend lines [format "%-8s %d clock nets, %d buffers for register clock pins over %s ps at SS" \
+    $label [dict size $over] $added $limit_ps]
+  return $lines
+}
+set ::clock_slew_count 0
+
 global_route -start_incremental
 # Clock nets that drive buffers and registers both go on the clock layers
 # once their registers hang on buffers of their own (clock_balance.tcl)
@@ -284,6 +359,10 @@ if {$::env(CLOCK_LEAF_SPAN_UM) > 0} {
   lassign [split_clock_leaves eco_leaf $::env(CLOCK_LEAF_SPAN_UM) $::env(CLOCK_LEAF_CLUSTER_UM) \
     $::env(CLOCK_LEAF_BUFFER)] lines added
   summary $report [join $lines "\n"]
+}
+if {$::env(ECO_CLOCK_SLEW_PS) > 0} {
+  summary $report [join [mend_clock_slews eco_cslew $::env(ECO_CLOCK_SLEW_PS) \
+    $::env(CLOCK_LEAF_CLUSTER_UM) $::env(CLOCK_LEAF_BUFFER)] "\n"]
 }
 # Clock balance on the extraction (clock_balance.tcl): the register groups
 # against the slice flops where BALANCE_GROUPS is 1 (otherwise only
