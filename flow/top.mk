@@ -285,7 +285,7 @@ TOP_FP_SETTINGS    := TOP_CHANNEL_UM TOP_WEST_MARGIN_UM TOP_SOUTH_MARGIN_UM \
 TOP_GPL_SETTINGS   := TOP_PLACE_DENSITY TOP_SDC TOP_BUS_STAGES TOP_BUS_TRACE_DEPTH TOP_BUS_BLOCK_UM TOP_BUS_DENSITY TOP_CHANNEL_UM
 TOP_PLACE_SETTINGS := TIE_LO
 
-TOP_FP_SCRIPTS     := flow/top/floorplan.tcl flow/top/pin_place.tcl flow/top/pdn.tcl
+TOP_FP_SCRIPTS     := flow/top/floorplan.tcl flow/top/pin_place.tcl flow/top/pdn.tcl flow/top/pll_straps.tcl
 TOP_COMMON_FILES   := flow/top/load.tcl flow/lib/kit.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/synth,$(TOP_RTL) $(TOP_MACRO_LIBS) flow/scripts/synth.tcl,$(TOP_SYNTH_SETTINGS),))

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/load.tcl
+source flow/top/pll_straps.tcl
 
 load_top_stage $::env(STAGE_IN)
 
@@ -140,6 +141,9 @@ add_pdn_stripe -grid pll -layer M9 -nets {VDDA VSSA} -width 1.6 -spacing 0.9 -pi
 add_pdn_connect -grid pll -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
+
+# VDDA and VSSA straps on M8 across the PLL (pll_straps.tcl)
+pll_m8_straps $pll 1.0
 
 # pdngen leaves out a stack that would come too near a strap of the other
 # net without a word, so every slice must have one on each pin shape that
