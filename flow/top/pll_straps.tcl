@@ -14,36 +14,40 @@
 # one grid only, and an M6 to M8 connection over a bar is one via the
 # bar's length, whose M7 pad breaks M7.W.2. So the straps are drawn here,
 # after pdngen, one in each gap between a bar of their net and the next
-# bar of the other net, centred in the gap and clear of the stacks' pads
-# on both bars, with a via at each crossing with an M9 strap of their net.
-# The via is the core grid's M8 to M9 via of the straps' width, which
-# pdngen has made for the core's 1 um M8 straps.
+# bar of the other net: from the middle of their own bar, over their own
+# net's stack pads there, to SPACE_UM short of the other net's bar (M8.S.8:
+# M8 shapes with an edge of 1 um or more keep 1 um apart, and the stacks'
+# M8 pads are 1.6 um long), with a via to each M9 strap of their net at
+# the strap's far edge, clear of the stack's cuts on the bar. The via is
+# pdngen's own M8 to M9 via of these stacks (1.6 by 0.536 um).
 
-proc pll_m8_straps {pll width_um} {
+proc pll_m8_straps {pll space_um} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set m6    [$tech findLayer M6]
   set m8    [$tech findLayer M8]
   set m9    [$tech findLayer M9]
-  set width [dbu $width_um]
+  set space [dbu $space_um]
   lassign [$pll getLocation] px py
   if {[$pll getOrient] ne "R0"} {
     error "pll_straps: [$pll getName] is not in R0"
   }
 
-  # The M8 to M9 via: M9's strap width across, the M8 strap's width along
+  # The stacks' M8 to M9 via: the M9 straps' width across, under a bar's
+  # height along
   set via ""
   foreach candidate [$block getVias] {
     set box [$candidate getBBox]
     if {[$candidate getBottomLayer] eq $m8 && [$candidate getTopLayer] eq $m9 &&
-        [$box getDY] == $width && [$box getDX] == [dbu 1.6]} {
+        [$box getDX] == [dbu 1.6] && [$box getDY] >= [dbu 0.5] && [$box getDY] <= [dbu 0.544]} {
       set via $candidate
       break
     }
   }
   if {$via eq ""} {
-    error "pll_straps: no M8 to M9 via of 1.6 x $width_um um in the block"
+    error "pll_straps: no M8 to M9 via of 1.6 by 0.5 to 0.544 um in the block"
   }
+  set via_height [[$via getBBox] getDY]
 
   # Bars of each net, as y ranges in the die
   set bars {}
@@ -74,17 +78,17 @@ proc pll_m8_straps {pll width_um} {
   set drawn 0
   set vias  0
   for {set index 0} {$index < [llength $bars] - 1} {incr index} {
-    lassign [lindex $bars $index] - low_top name x0 x1
+    lassign [lindex $bars $index] low_bottom low_top name
     lassign [lindex $bars [expr {$index + 1}]] high_bottom - other
     if {$other eq $name} {
       continue
     }
-    set gap [expr {$high_bottom - $low_top}]
-    if {$gap < $width + 2 * [dbu 0.3]} {
-      error "pll_straps: gap of [microns $gap] um above the $name bar at y [microns $low_top] is too narrow"
+    set y0 [expr {($low_bottom + $low_top) / 2}]
+    set y1 [expr {$high_bottom - $space}]
+    if {$y1 - $low_top < $via_height + [dbu 0.3]} {
+      error "pll_straps: the gap above the $name bar at y [microns $low_top] um leaves [microns [expr {$y1 - $low_top}]] um for the strap"
     }
-    set y0 [expr {$low_top + ($gap - $width) / 2}]
-    set y1 [expr {$y0 + $width}]
+    set via_y [expr {$y1 - $via_height / 2}]
     set own [dict get $straps $name]
     if {[llength $own] < 2} {
       error "pll_straps: fewer than two M9 $name straps"
@@ -108,13 +112,13 @@ proc pll_m8_straps {pll width_um} {
     odb::dbSBox_create $swire $m8 $sx0 $y0 $sx1 $y1 STRIPE
     incr drawn
     foreach x $crossing {
-      odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+      odb::dbSBox_create $swire $via $x $via_y STRIPE
       incr vias
     }
   }
   if {$drawn == 0} {
     error "pll_straps: no gap between bars of the two nets"
   }
-  puts "pll_straps: $drawn M8 straps of $width_um um across [$pll getName], $vias vias to M9"
+  puts "pll_straps: $drawn M8 straps across [$pll getName], $space_um um from the other net's bars, $vias vias to M9"
   return $drawn
 }
