@@ -15,7 +15,8 @@ R10 come from the review of the plan, and cases S1 to S5 from a second
 review of the plan together with the Bananaquit-BF interface. Each fix is
 part of the Bananaquit-BF specification or interface.
 
-Cases F1 to F11 come from a review of the first full pass. The landed
+Cases F1 to F11 come from a review of the first full pass, and cases F12
+and F13 from the reading of later runs' paths. The landed
 design (slice run r11, top run t15 and their sign-off records) was read,
 without a flow run, for the faults that a block owner would find before
 hand-off. None of their fixes has been made yet. Each row gives the fix to
@@ -572,3 +573,39 @@ The cases are listed in the following table.
        over 370 ps; inside the slice 222 to 288 ps (r14). Runs r11 and
        t15: 262.4 ps in the slice's sign-off, 293.7 to 294.3 ps flat.
        Open, pending row ``clock_insertion``.
+   * - F12
+     - The bus stages of ``scatter`` and ``wgt_dist`` stand one column west
+       of the slices they feed. In run t30 global placement put stage 4,
+       which feeds slices 3 and 7, at the channel of slices 2 and 6 in the
+       south row's pin band, and stages 2 and 3 at the channel of slices 1
+       and 5; the last hop to slice 3's ``grid_data`` ran about 730 um
+       through five repeaters, and 221 endpoints missed setup at SS, 158
+       of them bus bits into slices 3, 6 and 7 (-217.0 ps, t30e).
+     - high
+     - Made (commit 04cf680). The flow places each stage's registers by
+       design before global placement, fixed while it runs: a block in
+       the middle of the spine at the channel west of the slices that the
+       stage reaches through at most three combinational cells, stage 2
+       between stages 1 and 3 (``flow/top/bus_place.tcl``), as the
+       specification's floorplan section asks.
+     - Sign-off slack at SS on the routed top. Run t31 (pending).
+   * - F13
+     - The shift session of the tree stage read the shift SDC with
+       ``scan_en`` held at 1, so the scan flops' D checks were not timed
+       there nor anywhere after it, while sign-off times them in shift
+       mode. On t30e sign-off read -158.9 ps at FF on the 164 D pins of
+       ``u_reg_port``'s config_core registers, each fed by its
+       ``cfg_clk`` shadow register, and -106.9 ps at SS on its mirror
+       registers; the flow's own session read those paths as
+       unconstrained, and -158.9 ps once ``scan_en`` was freed.
+     - high
+     - Made in part (commits ee3d6bc, 56fd462). The shift session frees
+       ``scan_en`` from its case analysis as the functional one does, and
+       the ECO lists the shift endpoints under its margin in a process of
+       its own and gives each a chain of hold buffers as far as its
+       functional setup allows. On t30's routed database: 690 endpoints
+       under 5 ps, 591 mended with 3,018 buffers; the others (in
+       ``power_ctl``'s multiplier and at lane inputs) have under 40 ps of
+       functional setup. The tree stage rerun alone on t30's tree found
+       the same 49 endpoints as before, so these misses arise after it.
+     - Sign-off hold in shift mode at SS and FF. Run t31 (pending).

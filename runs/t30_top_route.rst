@@ -183,3 +183,27 @@ Sign-off's ir (``--only ir``, the same layout)::
 VDD and VSS pass with the M5 pairs every 2.7 um (t26: 1.48% and
 1.28%). The PLL's own supply is unchanged by the grid, and its drop
 sits at the limit.
+
+Sign-off's drc on t30e
+======================
+
+``signoff run signoff/bf_top.toml -D top=build/work/top_t30e/out -j 8
+--only drc`` (6,890 s, beside t31's stages)::
+
+   FAIL  drc  3 of 4 items passed
+     pass gds/wires  0 wires, vias or pins of the database missing from the GDS
+     pass gds/cells  0 cells differ between the GDS and the database
+     pass deck       ran 258 rules
+     fail pending/*  nothing fails under the pending row bf_top:drc: remove the row
+     note: the deck ran on 864 of the die's 4316 windows; --seed draws others
+     note: 373598 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The first drc to end on a top passes every rule that it judges, on its
+864 windows: the grid's M6.W.2 and M7.W.2 markers of t26 are gone
+(none in the windows' reports). The pending row ``bf_top:drc`` is
+removed. The windows' reports (read per rule, not by sign-off) also
+hold 718 M8.S.8 markers, a 1 um spacing between M8 shapes with an edge
+of 1 um or more, between the core grid's M8 straps and the M8 pads of
+the slices' M6 to M9 stacks (0.878 um at slice 2's north edge): the
+rule is among those sign-off does not judge, but the PLL's new M8
+straps keep it (commit 54bea05).

@@ -1,0 +1,90 @@
+======================================================================
+Runs t31 and t31b: bus stages placed at their taps
+======================================================================
+
+t30's synthesis and floorplan (the grid of commit 6366eb4), global
+placement and everything after it anew. Four threads up to the global
+route, twelve in the detailed route. Slice views: r17's.
+
+Why: t30e's worst paths
+=======================
+
+Sign-off's partial run on t30e read 221 setup endpoints under 0 at SS;
+158 of them were bus bits of ``u_scatter`` into ``u_slice7``, ``u_slice6``
+and ``u_slice3`` (``grid_data``), 8 more of ``u_wgt_dist`` into
+``u_slice7``. The worst (-217.0 ps, ``g_bus[4]`` bit 19 into slice 3) was
+read on the layout (``final.odb``): the bus stage's flop stood at
+(375, 401) um, at the channel of slices 2 and 6 in the north row's pin
+band, and its path went down to the spine (294 um), east along it to
+(560, 264), up to an inverter at slice 7's pins (560, 400), back down to
+the spine and on to slice 3's pin at (565.5, 105.5): about 730 um through
+five repeaters, with nets of 23 to 50 fF each. The median places of the
+scatter bus stages' 140 data flops::
+
+   stage   feeds            x (um)   y (um)   where it belongs (x)
+   0       slices 0 and 4     20      284      west end
+   1       slices 1 and 5    188      234      190 (channel 1)
+   2       --                192      130      between channels 1 and 2
+   3       slices 2 and 6    192      130      375 (channel 2)
+   4       slices 3 and 7    376      127      560 (channel 3)
+
+Global placement left every stage after the first one column west of its
+taps, most of them in the south row's pin band. The inverter that the
+t30 record blamed (shared by two slices' bits) is the bus stage's QN
+output inverter; it is shared by design, and it stood 180 um from where
+it belonged.
+
+Change (commit 04cf680): ``flow/top/bus_place.tcl`` traces each stage of
+``u_scatter.g_bus`` and ``u_wgt_dist.g_bus`` through at most three
+combinational cells to the slices it feeds, and places its registers and
+clock gates, fixed during global placement and released before
+legalisation, in a block 24 um wide at 50% fill in the middle of the
+spine at the channel west of those slices; stage 2 stands between stages
+1 and 3. From t31's log::
+
+   bus_place: 184 cells at x 6.1 um in 17 rows from y 261.4 um
+   bus_place: 180 cells at x 190.6 um in 17 rows from y 261.4 um
+   bus_place: 176 cells at x 282.8 um in 16 rows from y 261.6 um
+   bus_place: 176 cells at x 375.0 um in 16 rows from y 261.6 um
+   bus_place: 172 cells at x 559.5 um in 16 rows from y 261.6 um
+
+Placement: the detail placement stage's repair ends at -0.956 ps at SS
+(t30: +0.007 ps).
+
+Run t31: the cfg_clk tree left unbuilt
+======================================
+
+t31's tree stage read hold at -2,297 ps at SS before its repair and
+-1,265.6 ps after it (t30: -107.9 and -54.3 ps), all of it on
+``cfg_clk`` registers of ``u_reg_port``. On the stage's database
+(``cts_func.odb``, placement estimate): the tree builder had counted 4
+sinks on ``cfg_tree_clk`` (``CTS-0010``; in t30 it split the net into 19
+clock gates and 247 registers, ``CTS-0011``), and the 4 were
+``pll_ctl``'s registers in the column by the PLL. The other registers
+(219 on one level-1 buffer) hung on 216 fF of wire with 5.4 ns of slew;
+the mirror registers' clock gate saw the clock at 2.6 ns. The run was
+stopped in its shift session. Moving the registers onto a net of their
+own behind a root buffer before the builder did not change its count (4
+sinks on that net); the builder's reason was not found.
+
+Change (commit 4ef1966): after the tree builder, every clock net left
+with more than twice the cluster size (40) of register loads gets the
+tree stage's clustered fanout tree. Run t31b (t31's placement and scan
+chains, this tree stage)::
+
+   clock_trunk: clknet_1_1__leaf_cfg_tree_clk left with 213 registers by the tree builder, 34 buffers below it
+
+Tree stage of t31b against t30 (SS setup and hold, FF hold; after the
+stage's repair)::
+
+   t30    slice pins 503.1 to 514.8 ps, flops 683.2 to 809.4 ps
+          setup -48.3 (TNS -1.74 ns)   hold -54.3   FF hold -70.4 ps
+   t31b   slice pins 502.5 to 522.0 ps, flops 662.5 to 837.5 ps
+          setup -79.9 (TNS -16.74 ns)  hold -28.0   FF hold -76.4 ps
+
+The tree stage's worst setup endpoint is ``u_scatter.s1_gain[14]``
+(-77.8 ps).
+
+The shift session of t31b frees ``scan_en`` (commit 56fd462) and the ECO
+mends shift hold (commits ee3d6bc), clock pin slews (9aa9a57) and hold
+in chains (04cf680).
