@@ -72,6 +72,9 @@ TOP_BUS_STAGES      := u_scatter.g_bus u_wgt_dist.g_bus
 TOP_BUS_TRACE_DEPTH := 3
 TOP_BUS_BLOCK_UM    := 24
 TOP_BUS_DENSITY     := 0.5
+# Return lines placed by design with the bus stages (bus_place.tcl): the
+# credit and done delay lines from the slices' east faces to the west end
+TOP_RETURN_LINES    := u_scatter.g_credit u_wgt_dist.g_credit u_lyr_in.g_sym_done
 
 # Scan: the top's own flops on scan_in[27:24] and scan_out[27:24]; pairs 0
 # to 23 carry the slices' chains through the slice ports. Flops of the
@@ -271,6 +274,7 @@ TOP_ENV = THREADS=$(TOP_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   TAP_DISTANCE_UM=$(TOP_TAP_DISTANCE_UM) PIN_BAND_UM=$(TOP_PIN_BAND_UM) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   BUS_STAGES="$(TOP_BUS_STAGES)" BUS_TRACE_DEPTH=$(TOP_BUS_TRACE_DEPTH) BUS_BLOCK_UM=$(TOP_BUS_BLOCK_UM) \
   BUS_DENSITY=$(TOP_BUS_DENSITY) BUS_CHANNEL_UM=$(TOP_CHANNEL_UM) BUS_SLICE_MASTER=bf_slice \
+  RETURN_LINES="$(TOP_RETURN_LINES)" \
   SDC=$(TOP_SDC) REPORTS=$(TOP_REPORTS) SCAN_ENABLE_PORT=scan_en
 
 # ----------------------------------------------------------------------------
@@ -282,7 +286,7 @@ TOP_SYNTH_SETTINGS := TOP_PERIOD_PS TOP_ADDER_MAP TOP_LOGIC_PS TOP_CARRY_PS TOP_
 TOP_FP_SETTINGS    := TOP_CHANNEL_UM TOP_WEST_MARGIN_UM TOP_SOUTH_MARGIN_UM \
   TOP_SPINE_UM TOP_PLL_INSET_UM TOP_RING_UM TOP_COLUMN_UM TOP_ROW_HALO_UM \
   TOP_TAP_DISTANCE_UM TOP_PIN_BAND_UM TOP_MIN_LAYER TOP_MAX_LAYER TECH_LEF CELL_LEFS TAP_CELL
-TOP_GPL_SETTINGS   := TOP_PLACE_DENSITY TOP_SDC TOP_BUS_STAGES TOP_BUS_TRACE_DEPTH TOP_BUS_BLOCK_UM TOP_BUS_DENSITY TOP_CHANNEL_UM
+TOP_GPL_SETTINGS   := TOP_PLACE_DENSITY TOP_SDC TOP_RETURN_LINES TOP_BUS_STAGES TOP_BUS_TRACE_DEPTH TOP_BUS_BLOCK_UM TOP_BUS_DENSITY TOP_CHANNEL_UM
 TOP_PLACE_SETTINGS := TIE_LO
 
 TOP_FP_SCRIPTS     := flow/top/floorplan.tcl flow/top/pin_place.tcl flow/top/pdn.tcl flow/top/pll_straps.tcl

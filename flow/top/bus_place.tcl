@@ -217,6 +217,11 @@ proc place_bus_stages {} {
   foreach line $report {
     puts "bus_place: $line"
   }
+  # The return lines end at the west end, where the first bus stage stands
+  if {[info exists ::env(RETURN_LINES)] && [llength $::env(RETURN_LINES)]} {
+    set west_x [lindex [lsort -integer [dict keys $clusters]] 0]
+    incr placed [place_return_lines $west_x $spine_y $south_top $north_base]
+  }
   return $placed
 }
 
@@ -226,4 +231,124 @@ proc release_bus_stages {} {
     $inst setPlacementStatus PLACED
   }
   return [llength $::bus_cells]
+}
+
+# Return lines: the credit and done lines from each slice back to the units
+# at the spine's west end (RETURN_LINES, delay_line instances named
+# PREFIX[s].u_return) are register chains, one stage a cycle, whose first
+# stage takes a slice's output pin on the slice's east face. Global
+# placement put them anywhere along the spine: in run t31 one bit of
+# wgt_dist's slice 7 line stood by the slice's pin (735, 304) and the other
+# bit of the same stage at the west end (176, 274), and the route stage's
+# repair ended at -145.9 ps on that stage's D. Each line's stages now stand
+# evenly between the pin and the west end, stage k of D at the
+# (k + 1) / (D + 1) point, in the spine on the side of the slice's row; a
+# stage is found by its place in the chain from the slice pin, whatever
+# the line's width.
+proc bus_driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# The instance that drives the D pin of inst, through at most depth
+# buffers or inverters; NULL where another cell or a port comes first
+proc bus_source_inst {inst depth} {
+  set iterm [$inst findITerm D]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  for {set level 0} {$level <= $depth} {incr level} {
+    set driver [bus_driver_inst $iterm]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc place_return_lines {west_x spine_y south_top north_base} {
+  set block [ord::get_db_block]
+  set lines [dict create]
+  foreach inst [$block getInsts] {
+    set name [bus_unescaped [$inst getName]]
+    foreach prefix $::env(RETURN_LINES) {
+      if {[regexp "^[string map {. \\.} $prefix]\\\[(\\d+)\\\]\\.u_return\\." $name -> slice]} {
+        dict lappend lines "$prefix\[$slice\]" $inst
+      }
+    }
+  }
+  if {[dict size $lines] == 0} {
+    error "bus_place: no return line of $::env(RETURN_LINES)"
+  }
+  set placed 0
+  set report {}
+  foreach line [lsort [dict keys $lines]] {
+    set insts [dict get $lines $line]
+    # Stage 0: the registers fed by a slice pin; stage k + 1: those fed by
+    # a register of stage k
+    set stage [dict create]
+    set source_slice ""
+    foreach inst $insts {
+      set driver [bus_source_inst $inst $::env(BUS_TRACE_DEPTH)]
+      if {$driver ne "NULL" && [[$driver getMaster] getName] eq $::env(BUS_SLICE_MASTER)} {
+        dict set stage [$inst getName] 0
+        set source_slice $driver
+      }
+    }
+    if {$source_slice eq ""} {
+      error "bus_place: no register of $line is fed by a slice pin"
+    }
+    for {set k 0} {$k < [llength $insts]} {incr k} {
+      set grew 0
+      foreach inst $insts {
+        if {[dict exists $stage [$inst getName]]} {
+          continue
+        }
+        set driver [bus_source_inst $inst $::env(BUS_TRACE_DEPTH)]
+        if {$driver ne "NULL" && [dict exists $stage [$driver getName]] && [dict get $stage [$driver getName]] == $k} {
+          dict set stage [$inst getName] [expr {$k + 1}]
+          set grew 1
+        }
+      }
+      if {!$grew} {
+        break
+      }
+    }
+    if {[dict size $stage] != [llength $insts]} {
+      error "bus_place: [expr {[llength $insts] - [dict size $stage]}] registers of $line are not in its chain"
+    }
+    set depth [expr {[tcl::mathfunc::max {*}[dict values $stage]] + 1}]
+    set box [$source_slice getBBox]
+    set east_x [$box xMax]
+    set y [expr {[$box yMax] <= $south_top ? $spine_y - [dbu 12] : $spine_y + [dbu 12]}]
+    foreach inst $insts {
+      set k [dict get $stage [$inst getName]]
+      set x [expr {round($east_x + ($west_x - $east_x) * double($k + 1) / ($depth + 1))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend ::bus_cells $inst
+      incr placed
+    }
+    lappend report [format "bus_place: %s from %s's east face (%.1f um), %d stages, %d registers" \
+      $line [$source_slice getName] [microns $east_x] $depth [llength $insts]]
+  }
+  foreach line $report {
+    puts $line
+  }
+  return $placed
 }
