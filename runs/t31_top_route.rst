@@ -88,3 +88,34 @@ The tree stage's worst setup endpoint is ``u_scatter.s1_gain[14]``
 The shift session of t31b frees ``scan_en`` (commit 56fd462) and the ECO
 mends shift hold (commits ee3d6bc), clock pin slews (9aa9a57) and hold
 in chains (04cf680).
+
+The PLL's M8 straps, tried on t30e's layout
+===========================================
+
+t30e's VDDA drop (1.0023%, 7.02 mV at the PLL's centre) comes from the
+pad covering the PLL's west half: the 6 mA runs east along the PLL's
+0.544 um M6 pin bars from the M9 straps under the pad. pdngen cannot put
+M8 straps into the PLL's grid (with M8 there it leaves out every M6 to M9
+stack and the bars are unconnected, on t30's floorplan; an instance takes
+one grid only; an M6 to M8 connection over a bar is one via the bar's
+length, whose M7 pad would break M7.W.2). ``flow/top/pll_straps.tcl``
+(commits ae9df32 and 54bea05) draws them after pdngen: one in each gap
+between a bar and the next bar of the other net, from the middle of its
+own bar over its own net's stack pads to 1 um short of the other net's
+bar (M8.S.8), joined to each M9 strap of its net by the stacks' own
+1.6 x 0.536 um via. On a floorplan: 9 straps, 72 vias, at least
+1.024 um between VDDA and VSSA shapes on M8, both nets connected.
+
+Trial: the same procedure run on a copy of t30e's ``final.odb`` (the
+straps are on M8, above every signal wire), then sign-off's ir alone
+(``-D top=build/work/top_t30v/out --only ir``)::
+
+   first form (1 um straps centred in the gaps, 0.51 um from the pads)
+     drop/VDDA  0.475 %, 3.33 mV     drop/VSSA  0.372 %
+   final form (commit 54bea05)
+     drop/VDD   0.680 %   drop/VSS  0.753 %   (unchanged)
+     drop/VDDA  0.472 %, 3.31 mV at u_pll   drop/VSSA  0.356 %
+
+Every drop passes on that database. It is a trial on a copied layout,
+not a built top: the straps are in the flow's grid from run t32 on,
+and no drc has run on them.

@@ -84,10 +84,12 @@ Closed:
   whose width and spacing the global router's estimate cannot follow, and
   its run north keeps 8 um from the ring;
 - shift mode's trees: the register and reference trees take scan_clk
-  through delay chains balanced to the core tree, and the shift session
-  repairs D as well as SI, as sign-off times both (t24's tree stage:
+  through delay chains balanced to the core tree (t24's tree stage:
   +15.1 ps of shift hold at FF after repair, -13.1 ps at SS on one
-  endpoint);
+  endpoint). Until commit 56fd462 the shift session held scan_en at 1
+  and so did not time the scan flops' D pins, which sign-off times in
+  shift mode (design review F13); it now frees scan_en, and the ECO
+  mends shift hold as well (below);
 - crossings: the stale entry for `scan_out` is gone (the chains end on
   the core tree), and every crossing passes in t24's partial sign-off
   run; the route stage buffers the clock mux selects, t23's worst slews;
@@ -106,6 +108,12 @@ Closed:
   of setup after repair with hold unchanged (runs t27 and t28), so it
   only reports them now (`TOP_BALANCE_GROUPS=0`); `make top-group-slack`
   lists each group's offsets and worst slacks;
+- drc on a routed top: sign-off's drc on t30e (the grid of commit
+  6366eb4) passes every rule that it judges on its 864 windows, the
+  first drc to end on a top; t26's M6.W.2 markers on the grid's via
+  stacks are gone (`runs/t30_top_route.rst`). The PLL's M8 straps
+  (above) came after it and keep the deck's M8.S.8 spacing by their
+  drawing, not yet by a drc run;
 - the top's detailed route leaves no marker: t26 ends with 0 after 18
   iterations, the M7 strips inside the slice edges having taken away
   t23's and t24's one marker, and the ECO's new detailed route on it
@@ -160,18 +168,16 @@ Open (each row in `signoff/pending`):
   already late and can only delay;
 - IR: with the M5 pairs every 2.7 um, t30e's VDD (0.68%) and VSS
   (0.75%) pass (t26: 1.48% and 1.28%); VDDA reads 1.0023% against 1%
-  at the PLL, whose straps are unchanged;
+  at the PLL, the current running along its 0.544 um M6 pin bars from
+  the M9 straps under the pad. The grid now draws M8 straps of both
+  analog nets across the PLL (commit 54bea05, `flow/top/pll_straps.tcl`);
+  with them added to a copy of t30e's final database, sign-off's ir
+  reads VDDA 0.472% and VSSA 0.356% (`runs/t31_top_route.rst`). No top
+  has been built and signed off with them yet;
 - clock insertion (R6): the slice pins at 548 to 600 ps extracted in
   t29e against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
   tree reaches its flops at 290 ps against 225 ps (r17);
-- drc: no sign-off drc has ended on a top (864 windows; t26's was
-  stopped after 70). Of the markers in t26's windows, the only rule
-  that sign-off counts and the slice does not break is M6.W.2 on the
-  grid's M5 to M8 via stacks (430); the same stacks from the slices'
-  M6 to M9 left M7 pads 1.542 um wide (M7.W.2). The grid now bounds
-  both pads under 0.64 um (t30, `runs/t30_top_route.rst`); drc has not
-  run on it;
 - the top's sign-off: partial runs only. The project's flat timing and
   clock insertion checks on t29e with r17's slice
   (`runs/t29e_own_checks.txt`): func setup -310.5 ps at SS, func hold
