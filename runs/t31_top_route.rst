@@ -119,3 +119,48 @@ straps are on M8, above every signal wire), then sign-off's ir alone
 Every drop passes on that database. It is a trial on a copied layout,
 not a built top: the straps are in the flow's grid from run t32 on,
 and no drc has run on them.
+
+Global routes (t31b)
+====================
+
+The stage took 4,996 s at four threads (t30: 6,189 s)::
+
+   before repair   SS setup -304.4 (TNS -40.80 ns)  SS hold -32.6
+                   FF setup -15.8                   FF hold -102.2 ps
+                   overflow 0
+   hold mend       round 1: 1,404 endpoints under 15 ps, 1,266 buffered
+                   round 2: 441, 186 buffered;  round 3: 392, 17 buffered
+                   2,199 hold buffers at endpoints
+   after repair    SS setup -116.1 (TNS -1.86 ns)  SS hold -0.4
+                   FF setup +99.1                  FF hold -22.3 (TNS -0.98 ns)
+                   63,552 cells, 8,800.8 um2
+
+   t30, after repair: SS setup -50.6 (TNS -1.16 ns), SS hold +10.5,
+                      FF hold -39.7 ps (TNS -0.25 ns)
+
+The register groups' offsets against the slice flops: at most 42.9 ps
+(reported only). In shift mode the register tree stands 172.1 ps after
+the core tree at SS on these routes (663.2 against 515.5 ps at FF); the
+balance only adds delay cells, and the shift session had placed 14 of
+them on the tree stage's estimate of the new, clustered tree.
+
+Setup endpoints under 0 at SS on the global routes (106; read on
+``groute.odb`` with the global routes' parasitics), by path::
+
+   16  -90.4 ps  u_scatter.s1_gain        <- u_lyr_in.pending
+   15  -52.5 ps  u_wgt_dist.credits       <- u_lyr_in.pending
+    9  -76.2 ps  u_wgt_dist.beat_count    <- u_lyr_in.pending
+   16   -8.6 ps  power_ctl multiplier rows <- multiplicand
+   12   -9.1 ps  scatter multiplier rows  <- u_scatter.s2_gain
+   19  -15.0 ps  input port registers     <- lyr_t*, wgt_t*
+    1 -116.3 ps  u_wgt_dist.g_credit[7].u_return.stages <- u_slice7/wgt_credit
+    1  -98.4 ps  u_scatter.u_gains clock gate <- u_lyr_in.pending
+    1  -68.0 ps  a lane_out skid clock gate <- u_slice2/lane_valid
+
+No bus bit into a slice is among them. t30's setup repair on its global
+routes ended with 234 endpoints under 0 (``RSZ`` table), its worst path
+through most of the repair a bus bit into ``u_slice7/grid_data``; its
+extraction later read 221 under 0, 158 of them bus bits. The worst is a
+credit line's first stage; the return lines are placed by design from
+run t32 on (commit aea4fc0). ``u_lyr_in.pending`` feeds the west end's
+gain and credit logic.
