@@ -71,6 +71,8 @@ t29     top      detailed route    -208.4    -23.6       -31.2        0         
 t29e    top      ECO, GDS          -186.8    -21.8       -22.2        --        0        9,422
 t30     top      detailed route    -229.3    -18.0       -50.6        0         0        9,236
 t30e    top      ECO, GDS          -217.0    -16.7       -41.4        --        0        9,259
+t31     top      tree, stopped     -168.0    -23.98      -1620.7      --        --       9,040
+t31b    top      global route      -116.1    -1.86       -22.3        0         --       8,801
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -220,3 +222,10 @@ commit 6366eb4 (M5 pairs every 2.7 um, bounded via stacks); its columns
 are the ECO's first extraction of its routed database. Run t30e is the
 ECO of commit 28f9e3f on it and the final stage, its columns sign-off's
 partial run (``runs/t30_top_route.rst``).
+
+Run t31 places the bus stages by design (commit 04cf680) from global
+placement on t30's floorplan; its tree stage left the ``cfg_clk``
+registers without a tree and it was stopped there (its columns are the
+tree stage's, after repair). Run t31b is t31's placement with the tree
+stage of commit 4ef1966; its columns are the global routes' after
+repair (``runs/t31_top_route.rst``).
