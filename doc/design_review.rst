@@ -588,7 +588,15 @@ The cases are listed in the following table.
        stage reaches through at most three combinational cells, stage 2
        between stages 1 and 3 (``flow/top/bus_place.tcl``), as the
        specification's floorplan section asks.
-     - Sign-off slack at SS on the routed top. Run t31 (pending).
+     - Sign-off slack at SS on the routed top. Run t31b (t31's
+       placement): on the global routes after repair, setup -116.1 ps
+       at SS with 106 endpoints under 0 and no bus bit into a slice
+       among them (t30: the repair's worst path a bus bit into slice 7
+       through most of it); the worst is the first stage of a credit
+       line from slice 7, one bit of it at the slice's pin and the other
+       at the west end. The slices' return lines are placed by design too
+       from run t32 on (commit aea4fc0). Extracted and signed-off
+       figures of t31b: ``runs/t31_top_route.rst``.
    * - F13
      - The shift session of the tree stage read the shift SDC with
        ``scan_en`` held at 1, so the scan flops' D checks were not timed
