@@ -702,8 +702,8 @@ proc build_clock_trunk {root} {
   }
   puts "clock_trunk: [llength $copies] copies made by the tree builder removed, $moved loads moved to the originals' leaves, $buffered buffers below copies without a tree"
 
-  # Every clock net that the tree builder left with more than twice the
-  # cluster size of register loads gets clustered buffers (trunk_fanout_tree).
+  # Every clock net that the tree builder left with more than the cluster
+  # size of register loads gets clustered buffers (trunk_fanout_tree).
   # In run t31 the builder counted 4 sinks on cfg_tree_clk, whose 247
   # registers it had built as a tree of their own in run t30 (the 4 are
   # pll_ctl's registers in the column by the PLL; why it passed over the
@@ -711,6 +711,9 @@ proc build_clock_trunk {root} {
   # 216 fF, 5.4 ns of slew, the mirror registers' gate 2.6 ns late and
   # -2.3 ns of hold at the tree stage. Moving the registers onto a net of
   # their own ahead of the builder did not change its count (run t31b).
+  # At twice the cluster size, t31b's tree stage took the 213 registers
+  # and left cfg_tree_clk's other leaf with its 34 (at 1.1 ns of slew at
+  # SS on the extraction, which the ECO then buffered).
   set untreed 0
   set treed_buffers 0
   foreach net [$block getNets] {
@@ -723,14 +726,14 @@ proc build_clock_trunk {root} {
         incr registers
       }
     }
-    if {$registers > 2 * $::env(CTS_CLUSTER_SIZE)} {
+    if {$registers > $::env(CTS_CLUSTER_SIZE)} {
       set added [trunk_fanout_tree $net]
       puts "clock_trunk: [$net getName] left with $registers registers by the tree builder, $added buffers below it"
       incr untreed
       incr treed_buffers $added
     }
   }
-  puts "clock_trunk: $untreed clock nets with over [expr {2 * $::env(CTS_CLUSTER_SIZE)}] registers after the tree builder, $treed_buffers buffers below them"
+  puts "clock_trunk: $untreed clock nets with over $::env(CTS_CLUSTER_SIZE) registers after the tree builder, $treed_buffers buffers below them"
 
   # A non-default rule for the trunk on TRUNK_NDR_LAYERS (double width and
   # spacing), none when the list is empty. Sign-off's extraction takes a
