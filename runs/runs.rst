@@ -73,6 +73,7 @@ t30     top      detailed route    -229.3    -18.0       -50.6        0         
 t30e    top      ECO, GDS          -217.0    -16.7       -41.4        --        0        9,259
 t31     top      tree, stopped     -168.0    -23.98      -1620.7      --        --       9,040
 t31b    top      global route      -116.1    -1.86       -22.3        0         --       8,801
+t31b    top      detailed route    -149.7    -4.63       -15.5        0         0        --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -227,5 +228,6 @@ Run t31 places the bus stages by design (commit 04cf680) from global
 placement on t30's floorplan; its tree stage left the ``cfg_clk``
 registers without a tree and it was stopped there (its columns are the
 tree stage's, after repair). Run t31b is t31's placement with the tree
-stage of commit 4ef1966; its columns are the global routes' after
-repair (``runs/t31_top_route.rst``).
+stage of commit 4ef1966; its first row gives the global routes' figures
+after repair, its second the ECO's first extraction of its routed
+database (``runs/t31_top_route.rst``).

@@ -164,3 +164,34 @@ extraction later read 221 under 0, 158 of them bus bits. The worst is a
 credit line's first stage; the return lines are placed by design from
 run t32 on (commit aea4fc0). ``u_lyr_in.pending`` feeds the west end's
 gain and credit logic.
+
+Detailed route and extraction (t31b)
+====================================
+
+Detailed route: 0 markers, 3,867 s at twelve threads (beside t32's
+stages at two). Extraction (the ECO's first, ``eco_in``)::
+
+   SS setup -149.7 ps (TNS -4.63 ns)   SS hold +6.5 ps
+   FF setup +64.8 ps                   FF hold -15.5 ps (TNS -0.35 ns)
+
+   t30: SS setup -229.3 ps (TNS -18.03 ns), SS hold -10.5 ps,
+        FF hold -50.6 ps (TNS -0.41 ns)
+
+ECO (t31b)
+==========
+
+The first ECO stopped after its port register balance: its make recipe
+lacked ``ECO_SHIFT_HOLD``, ``ECO_SHIFT_CHAIN_MAX`` and ``SHIFT_SDC``
+(commits ee3d6bc and 9aa9a57 had put them into the global route's
+recipe, whose hold step line they matched first), and its clock slew
+step had read the slice flow's exported ``ECO_CLOCK_SLEW_PS`` (60 ps)
+instead of the top's 50 ps. Both steps had been tried outside make only
+(on t30's routed database). Commit 9221f36 moves the settings; the ECO
+was run again on the same routed database. What the first attempt
+reported before it stopped (``eco_first.rpt``): 807 slew drivers sized
+up; 5 clock nets with registers among buffers split (10 buffers); 2
+clock nets with register pins over 60 ps of slew at SS (11 buffers), one
+of them ``cfg_tree_clk``'s other leaf, whose 34 registers saw 0.96 to
+1.11 ns (commit d2dc2ef now has the tree stage take it); port registers
+616, largest offset 70.9 ps from their mean, 157 registers delayed by 24
+stages.
