@@ -219,6 +219,19 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
   foreach item $pins {
     lassign $item pin setup hold
     set db_pin [sta::sta_to_db_pin $pin]
+    # An output port's buffers go at the input of the port's driver, as in
+    # the route stage's mend (run t31b: after the shift mend, a port among
+    # the functional hold endpoints stopped the ECO here)
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      set bterm  [[ord::get_db_block] findBTerm [get_full_name $pin]]
+      set driver [expr {$bterm eq "NULL" ? "NULL" : [balance_net_driver [$bterm getNet]]}]
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver isDoNotTouch]} {
+        puts [format "eco: %s hold %.1f ps is a port without a buffer to delay, not mended" [get_full_name $pin] $hold]
+        continue
+      }
+      set db_pin [$driver findITerm A]
+      set pin    [sta::find_pin [$driver getName]/A]
+    }
     lassign [[$db_pin getInst] getLocation] x y
     # On a net that forks, a buffer at an endpoint far from the driver leaves
     # that whole branch on the driver, whose slew then fails
