@@ -195,3 +195,14 @@ of them ``cfg_tree_clk``'s other leaf, whose 34 registers saw 0.96 to
 1.11 ns (commit d2dc2ef now has the tree stage take it); port registers
 616, largest offset 70.9 ps from their mean, 157 registers delayed by 24
 stages.
+
+The second ECO (commit 9221f36's recipe) read the same extraction and
+reported, before it stopped: 807 slew drivers sized up; 4 clock nets
+with register pins over 50 ps of slew at SS (14 buffers); the same port
+register balance (24 stages); the shift mend: 645 shift endpoints under
+5 ps, 508 mended with 6,239 buffers, the others held back by their
+functional setup or ports (``reg_rdata`` outputs at up to -197.2 ps at
+FF in shift mode, not mended). It stopped in the functional hold mend on
+a port endpoint, which the mend could not place a buffer for; commit
+911de53 delays such a port at its driver's input, as the route stage
+does, and the ECO was run a third time.
