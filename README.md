@@ -37,16 +37,18 @@ Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r17 and its whole sign-off
 run, built by the flow of commit 6857ffa (its stages up to the route
 stage are r15's, whose flow for them is unchanged since e1a3ce1). Run
-t29e is the last top built to GDS and through sign-off's partial run:
-t27's tree database (t25's placement on r17's views, tree stage of
-commit 83637d4) through the route stage of commit f4dd78c (run t29,
-the hold mend in chains) and the ECO and final stage of commit 6366eb4
-(`runs/t29_top_route.rst`, `runs/t29e_own_checks.txt`). Run t30 builds
-the top anew from the floorplan with the grid of commit 6366eb4, and
-t30e takes it through the ECO of commit 28f9e3f
-(`runs/t30_top_route.rst`). The testbench figures are from runs m11
-and m12. CI (`.ci/run` in a clean clone with an empty HOME) is given
-below the lists.
+t30 builds the top anew from the floorplan with the grid of commit
+6366eb4, and t30e takes it through the ECO of commit 28f9e3f; it is the
+last top through sign-off's partial run, drc and ir
+(`runs/t30_top_route.rst`). Run t31b places the bus stages by design
+(commit 04cf680, t31's placement on t30's floorplan) and builds the
+tree with commit 4ef1966; it is routed with 0 markers and extracted,
+and its ECO, on the flow of commits 9221f36 and 911de53 after two
+stopped attempts, had not ended when these lists were written
+(`runs/t31_top_route.rst`). Run t32 (to the
+global route) adds the PLL's M8 straps and the return lines placed by
+design. The testbench figures are from runs m11 and m12. CI (`.ci/run`
+in a clean clone with an empty HOME) is given below the lists.
 
 Closed:
 - the slice is signed off on the current flow: the whole sign-off run of
@@ -132,23 +134,26 @@ Closed:
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing. Routed and extracted, t29e reads setup -186.8 ps at
-  SS (sign-off's partial run) on a bit of scatter bus stage 4 into
-  slice 7, whose data path passes an inverter shared with another
-  slice's bit and stands 360 ps of clock behind the bus stage's flop;
-  the global routes read that path at -3.3 ps (the extraction reads
-  about 30% more capacitance on its long nets). Func hold -22.2 ps at
-  FF on lane tready inputs, shift hold -188.3 ps at FF and -196.1 ps at
-  SS between `u_reg_port` registers on particular branches of the
-  `cfg_clk` and core trees (`runs/t29_top_route.rst`). t30, built anew
-  on the new grid, reads -229.3 ps and -50.6 ps extracted before its
-  ECO on the same kind of path, and after its ECO (t30e, sign-off's
-  partial run) setup -217.0 ps at SS into slice 3, func hold -41.4 ps
-  at FF on 17 endpoints inside one `power_ctl` multiplier and shift
-  hold -158.9 ps at FF (`runs/t30_top_route.rst`). Each register group stays
-  25 to 59 ps early against the slice flops' mean, reported only; the
-  group target should come from the paths at the slice ports (findings
-  F2, F3, F5);
+- the top's timing. t30e (sign-off's partial run) reads setup -217.0 ps
+  at SS, 158 of its 221 misses bus bits into slices 3, 6 and 7: global
+  placement had put every bus stage one column west of the slices it
+  feeds, and the last hop ran about 730 um (design review F12). The bus
+  stages are now placed by design (commit 04cf680). Run t31b, on that
+  placement: on the global routes after repair setup -116.1 ps and FF
+  hold -22.3 ps (t30: -50.6 and -39.7 ps) with no bus bit among the 106
+  misses; routed and extracted, setup -149.7 ps at SS with TNS
+  -4.63 ns (t30: -229.3 ps, -18.03 ns) and FF hold -15.5 ps (t30:
+  -50.6 ps). Its worst paths: the first stage of a credit line from
+  slice 7 (one bit at the slice's pin, the other at the west end; the
+  return lines are placed by design from t32 on, commit aea4fc0) and
+  `u_lyr_in.pending` into the west end's gain and credit logic
+  (`runs/t31_top_route.rst`). On t30e, func hold -41.4 ps at FF inside
+  one `power_ctl` multiplier (the ECO's hold mend now puts in chains,
+  commit 04cf680) and shift hold -158.9 ps at FF on D pins that the
+  flow did not time (F13; the ECO now mends shift hold, commit
+  ee3d6bc). Each register group stays up to 57 ps early against the
+  slice flops' mean, reported only; the group target should come from
+  the paths at the slice ports (findings F2, F3, F5);
 - electrical: 136 pins over the slew limit at SS on t29e, the worst
   (788 ps) on one `cfg_clk` tree net with two flops among its buffers,
   which the global router therefore routed 415 um on M2 and M3; the ECO
@@ -188,8 +193,9 @@ Open (each row in `signoff/pending`):
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
 
-CI passed all eight steps on 28f9e3f; the commits after it change
-documents, records, the layout picture and the pending list only.
+CI passed all eight steps on 9221f36; the commits after it change the
+ECO script (not a CI step), documents, records and the pending list
+only.
 
 ## Targets and measured results
 
