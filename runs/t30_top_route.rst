@@ -207,3 +207,8 @@ of 1 um or more, between the core grid's M8 straps and the M8 pads of
 the slices' M6 to M9 stacks (0.878 um at slice 2's north edge): the
 rule is among those sign-off does not judge, but the PLL's new M8
 straps keep it (commit 54bea05).
+
+Sign-off's lvs on t30e (``--only lvs -j 2``), started beside t31b's
+global route and t32's placement, did not end: the kernel stopped its
+netlist comparison for want of memory at 24.2 GB (OOM), and the run left
+no verdict. lvs needs the machine nearly to itself (t26's passed alone).
