@@ -206,3 +206,28 @@ FF in shift mode, not mended). It stopped in the functional hold mend on
 a port endpoint, which the mend could not place a buffer for; commit
 911de53 delays such a port at its driver's input, as the route stage
 does, and the ECO was run a third time.
+
+Run t32 (to the global route)
+=============================
+
+The flow of commit aea4fc0 from the floorplan on t29's synthesis: the
+PLL's M8 straps in the grid, the bus stages and the 24 return lines
+placed by design, the tree stage of commit 4ef1966 (untreed nets over
+40 registers) and the shift session with scan_en freed. Two threads
+(TOP_THREADS and TOP_GROUTE_THREADS), beside t31b's detailed route and
+ECO. Stage times: global placement 702 s, detail placement 789 s, scan
+583 s, tree 1,331 s, shift session 707 s.
+
+Global placement (the placer's own estimate): worst slack -98.1 ps, TNS
+-1.68 ns (t31: -286.2 ps, -6.31 ns; t30: -113.6 ps, -4.06 ns). Tree
+stage after repair: setup -42.4 ps (TNS -2.12 ns), hold -101.6 ps at SS
+and -173.4 ps at FF (TNS -18.8 ns), the worst on ``u_reg_port``'s
+``cfg_clk`` registers behind the clustered tree (its repair put in 2
+buffers and ended at -196.8 ps on ``reg_rdata[28]``); flops 714.0 to
+921.7 ps.
+
+Global routes before repair: setup -325.1 ps at SS (TNS -41.02 ns), FF
+hold -210.7 ps (TNS -26.74 ns), overflow 0. The setup repair ended at
+-41.9 ps (``u_lane_out`` lane 7's first stage, from ``lane7_tready``;
+t31b's ended at -145.9 ps on the credit line now placed by design). The
+hold mend's first round took 2,141 endpoints under 15 ps (t31b: 1,404).
