@@ -147,7 +147,10 @@ Open (each row in `signoff/pending`):
   slice 7 (one bit at the slice's pin, the other at the west end; the
   return lines are placed by design from t32 on, commit aea4fc0) and
   `u_lyr_in.pending` into the west end's gain and credit logic
-  (`runs/t31_top_route.rst`). On t30e, func hold -41.4 ps at FF inside
+  (`runs/t31_top_route.rst`). Run t32, with the return lines placed,
+  ends its global routes' setup repair at -41.9 ps (t31b: -145.9 ps);
+  its tree stage leaves -173.4 ps of hold at FF on the `cfg_clk`
+  registers behind the clustered tree for the route stage's mend. On t30e, func hold -41.4 ps at FF inside
   one `power_ctl` multiplier (the ECO's hold mend now puts in chains,
   commit 04cf680) and shift hold -158.9 ps at FF on D pins that the
   flow did not time (F13; the ECO now mends shift hold, commit
