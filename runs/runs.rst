@@ -74,6 +74,8 @@ t30e    top      ECO, GDS          -217.0    -16.7       -41.4        --        
 t31     top      tree, stopped     -168.0    -23.98      -1620.7      --        --       9,040
 t31b    top      global route      -116.1    -1.86       -22.3        0         --       8,801
 t31b    top      detailed route    -149.7    -4.63       -15.5        0         0        --
+t31be   top      ECO route         -171.7    -2.73       -34.2        --        0        9,331
+t32     top      global route      -42.2     -1.74       -50.8        0         --       8,933
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -231,3 +233,8 @@ tree stage's, after repair). Run t31b is t31's placement with the tree
 stage of commit 4ef1966; its first row gives the global routes' figures
 after repair, its second the ECO's first extraction of its routed
 database (``runs/t31_top_route.rst``).
+Run t31be is t31b's third ECO (the first two stopped), its columns the
+ECO's own extraction after it. Run t32 builds the top anew on the flow
+of commit aea4fc0 (the PLL's M8 straps, the return lines placed by
+design) to the global route, two threads; its columns are the global
+routes' after repair.

@@ -231,3 +231,34 @@ hold -210.7 ps (TNS -26.74 ns), overflow 0. The setup repair ended at
 -41.9 ps (``u_lane_out`` lane 7's first stage, from ``lane7_tready``;
 t31b's ended at -145.9 ps on the credit line now placed by design). The
 hold mend's first round took 2,141 endpoints under 15 ps (t31b: 1,404).
+
+Global routes after repair (t32)::
+
+   SS setup -42.2 (TNS -1.74 ns)  SS hold +8.1
+   FF setup +115.7                FF hold -50.8 (TNS -0.39 ns)
+   65,281 cells, 8,933.4 um2, overflow 0
+   (t31b: -116.1, -0.4, +99.1, -22.3 ps; t30: -50.6, +10.5, +128.2, -39.7 ps)
+
+t32 was not taken to the detailed route in this run.
+
+The third ECO on t31b (eco.rpt)
+===============================
+
+::
+
+   eco      807 slew drivers sized up
+   eco_cslew 4 clock nets, 14 buffers for register clock pins over 50 ps at SS
+   eco_port 616 port registers, largest offset 70.9 ps, 157 delayed by 24 stages
+   eco_shift 645 shift endpoints under 5 ps, 508 mended with 6,239 buffers
+   eco      196 hold buffers at endpoints
+   eco      7,830 cells new or changed; drc markers 0
+   eco_out  SS setup -171.7 (TNS -2.73 ns)  SS hold -26.9
+            FF setup +44.2                  FF hold -34.2 ps (TNS -1.23 ns)
+            70,575 cells, 9,330.5 um2
+
+Against its input (setup -149.7 ps, TNS -4.63 ns; FF hold -15.5 ps),
+the ECO lowered TNS and worsened the worst setup path by 22 ps and FF
+hold by 19 ps: the 6,239 shift buffers and 24 port stages moved paths
+that the ECO does not time again before its route (its figures are read
+after it). The paths were not read in this run. The final stage and
+sign-off's partial run were started after it.
