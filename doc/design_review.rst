@@ -616,4 +616,7 @@ The cases are listed in the following table.
        ``power_ctl``'s multiplier and at lane inputs) have under 40 ps of
        functional setup. The tree stage rerun alone on t30's tree found
        the same 49 endpoints as before, so these misses arise after it.
-     - Sign-off hold in shift mode at SS and FF. Run t31 (pending).
+     - Sign-off hold in shift mode at SS and FF. Run t31b's ECO (t31be):
+       645 shift endpoints under 5 ps, 508 mended with 6,239 buffers;
+       ``reg_rdata`` outputs (ports, up to -197.2 ps at FF in shift
+       mode) not mended. No sign-off shift figure of t31be yet.

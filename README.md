@@ -42,9 +42,10 @@ t30 builds the top anew from the floorplan with the grid of commit
 last top through sign-off's partial run, drc and ir
 (`runs/t30_top_route.rst`). Run t31b places the bus stages by design
 (commit 04cf680, t31's placement on t30's floorplan) and builds the
-tree with commit 4ef1966; it is routed with 0 markers and extracted,
-and its ECO, on the flow of commits 9221f36 and 911de53 after two
-stopped attempts, had not ended when these lists were written
+tree with commit 4ef1966; it is routed with 0 markers, and its ECO
+(run t31be, the flow of commits 9221f36 and 911de53, after two stopped
+attempts) ended with 0 markers; its final stage and sign-off's partial
+run had not ended when these lists were written
 (`runs/t31_top_route.rst`). Run t32 (to the
 global route) adds the PLL's M8 straps and the return lines placed by
 design. The testbench figures are from runs m11 and m12. CI (`.ci/run`
@@ -143,12 +144,17 @@ Open (each row in `signoff/pending`):
   hold -22.3 ps (t30: -50.6 and -39.7 ps) with no bus bit among the 106
   misses; routed and extracted, setup -149.7 ps at SS with TNS
   -4.63 ns (t30: -229.3 ps, -18.03 ns) and FF hold -15.5 ps (t30:
-  -50.6 ps). Its worst paths: the first stage of a credit line from
+  -50.6 ps); after its ECO (t31be, the ECO's own extraction) setup
+  -171.7 ps with TNS -2.73 ns and FF hold -34.2 ps, the ECO's 6,239
+  shift hold buffers and 24 port stages having moved paths that it does
+  not time again before its route. Its worst paths: the first stage of a credit line from
   slice 7 (one bit at the slice's pin, the other at the west end; the
   return lines are placed by design from t32 on, commit aea4fc0) and
   `u_lyr_in.pending` into the west end's gain and credit logic
   (`runs/t31_top_route.rst`). Run t32, with the return lines placed,
-  ends its global routes' setup repair at -41.9 ps (t31b: -145.9 ps);
+  ends its global routes' setup repair at -41.9 ps (t31b: -145.9 ps)
+  and reads setup -42.2 ps and FF hold -50.8 ps after the hold mend,
+  the best global routes of the top so far;
   its tree stage leaves -173.4 ps of hold at FF on the `cfg_clk`
   registers behind the clustered tree for the route stage's mend. On t30e, func hold -41.4 ps at FF inside
   one `power_ctl` multiplier (the ECO's hold mend now puts in chains,
