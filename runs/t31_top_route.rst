@@ -262,3 +262,14 @@ hold by 19 ps: the 6,239 shift buffers and 24 port stages moved paths
 that the ECO does not time again before its route (its figures are read
 after it). The paths were not read in this run. The final stage and
 sign-off's partial run were started after it.
+
+Final stage (t31be, from the ECO)::
+
+   final    SS setup -171.7 (TNS -5.43 ns)  SS hold -26.9
+            FF setup +44.2                  FF hold -34.2 (TNS -0.75 ns)
+   final    insertion at 8 slice pins 525.5 to 547.9 ps (budget 370 ps)
+   final    insertion at 8570 flops 675.9 to 837.7 ps, spread 161.8 ps
+   final    70,575 cells, 9,330.5 um2; layout picture doc/images/bf_top_route.png
+
+Sign-off's partial run on t31be was started after the final stage; it
+had not ended when this record was written.

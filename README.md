@@ -12,8 +12,9 @@ copies of the hardened slice `bf_slice` (nine SRAMs each, 72 in all) and
 the fractional-N PLL `fracn_pll`, whose views are written here from its
 data sheet.
 
-Routed top (run t30e, left) and routed slice (run r17, right): the top's
-own cells and wires in the spine between the two slice rows, in the east
+Routed top (run t31be, left; written by the top's final stage,
+`flow/top/image.tcl`) and routed slice (run r17, right): the top's own
+cells and wires in the spine between the two slice rows, in the east
 strip and in the channels at the slice pins, with the slices as plain
 blocks and the PLL in the southeast corner; in the slice, the SRAM tiers, the
 energy register file in the band, flops in blue and logic in green.
@@ -44,8 +45,8 @@ last top through sign-off's partial run, drc and ir
 (commit 04cf680, t31's placement on t30's floorplan) and builds the
 tree with commit 4ef1966; it is routed with 0 markers, and its ECO
 (run t31be, the flow of commits 9221f36 and 911de53, after two stopped
-attempts) ended with 0 markers; its final stage and sign-off's partial
-run had not ended when these lists were written
+attempts) ended with 0 markers and went through the final stage to GDS;
+sign-off's partial run on it had not ended when these lists were written
 (`runs/t31_top_route.rst`). Run t32 (to the
 global route) adds the PLL's M8 straps and the return lines placed by
 design. The testbench figures are from runs m11 and m12. CI (`.ci/run`
