@@ -272,10 +272,20 @@ proc trunk_bisect {sinks limit {count 0}} {
 
 # Buffers between a net and its sinks, one for each cluster of at most
 # CTS_CLUSTER_SIZE sinks within CTS_CLUSTER_DIAMETER_UM, level upon level
-# until the net drives one cluster
+# until the net drives one cluster. Where the sinks of a level stand apart
+# (each a cluster of its own), the next level clusters them within twice
+# the diameter, and so on up to 32 times it, so that no level's net spans
+# the whole spread. Run t31be stopped at the first such level: cfg_tree_clk's
+# leaf net then drove six buffers across the die, and in shift mode the
+# scan clock took 311 ps at SS over that one net (extraction), which the
+# tree stage's placement estimate had not shown (the shift trees' balance
+# put the register tree on the core tree there, and it stood 143 to
+# 172 ps after it on the global routes and the extraction).
 proc trunk_fanout_tree {net} {
   set master [trunk_master [lindex $::env(CTS_BUFFERS) 1]]
   set added 0
+  set limit [dbu $::env(CTS_CLUSTER_DIAMETER_UM)]
+  set widest [expr {32 * $limit}]
   while {1} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -284,10 +294,18 @@ proc trunk_fanout_tree {net} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    set parts [trunk_bisect $sinks [dbu $::env(CTS_CLUSTER_DIAMETER_UM)] $::env(CTS_CLUSTER_SIZE)]
-    # Sinks that stand apart already have a buffer each
-    if {[llength $parts] < 2 || [llength $parts] == [llength $sinks]} {
+    set parts [trunk_bisect $sinks $limit $::env(CTS_CLUSTER_SIZE)]
+    if {[llength $parts] < 2} {
       return $added
+    }
+    # Sinks that stand apart already have a buffer each: the next level
+    # groups them wider
+    if {[llength $parts] == [llength $sinks]} {
+      if {2 * $limit > $widest} {
+        return $added
+      }
+      set limit [expr {2 * $limit}]
+      continue
     }
     foreach part $parts {
       set xs [lmap sink $part {lindex $sink 1}]

@@ -193,6 +193,46 @@ proc net_driver {net} {
   return NULL
 }
 
+# An endpoint whose own setup slack is too small for a buffer can still
+# take one further up its worst hold path, at the first input pin (counted
+# back from the endpoint) whose setup slack at SS keeps the spare and one
+# buffer's delay: every setup path through that pin keeps it, and the
+# short path gets the delay while the long paths into the endpoint that
+# do not pass the pin keep theirs. Run t30e's sign-off read func hold at
+# -41.4 ps at FF on 17 product registers of a power_ctl multiplier whose
+# rows registers clock 150 ps before them (two trunk taps): the product's
+# setup (-0.8 to +1.4 ps on t32's global routes) leaves no room at D, while
+# the short path from a rows bit runs through one XNOR. Returns the pin and
+# its setup slack, or an empty list. Registers' and blocks' pins, clock
+# pins and ports are passed over.
+proc hold_branch_pin {end_pin setup_floor} {
+  set path [find_timing_paths -path_delay min -to $end_pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path]} {
+    return {}
+  }
+  set pins [[[lindex $path 0] path] pins]
+  for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} {
+      break
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup > $setup_floor} {
+      return [list $pin $setup]
+    }
+  }
+  return {}
+}
+
 proc mend_hold {buffer margin setup_spare prefix {only {}}} {
   set count 0
   set mended {}
@@ -207,15 +247,39 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
     lappend ends [list [$end pin] [sta::time_sta_ui [$end slack]]]
   }
   set pins {}
+  lassign $::env(HOLD_BUFFER_STEP_PS) step_fast step_slow
+  set branches 0
   foreach item $ends {
     lassign $item pin hold
     set setup [get_property $pin slack_max]
     if {$setup > $setup_spare} {
       lappend pins [list $pin $setup $hold]
+      continue
+    }
+    set branch [hold_branch_pin $pin [expr {$setup_spare + $step_slow}]]
+    if {[llength $branch]} {
+      lassign $branch branch_pin branch_setup
+      puts [format "eco: %s hold %.1f ps, setup %.1f ps: buffered up its path at %s (setup %.1f ps)" \
+        [get_full_name $pin] $hold $setup [get_full_name $branch_pin] $branch_setup]
+      lappend pins [list $branch_pin $branch_setup $hold]
+      incr branches
     } else {
-      puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps too small for a buffer"
+      puts "eco: [get_full_name $pin] hold [format %.1f $hold] ps, setup [format %.1f $setup] ps too small for a buffer, and no pin up its path has room"
     }
   }
+  puts "eco: $branches hold endpoints buffered up their paths"
+  # Two endpoints can share a branch pin; it is buffered once, for the
+  # larger shortfall
+  set seen [dict create]
+  set unique {}
+  foreach item [lsort -real -index 2 $pins] {
+    set name [get_full_name [lindex $item 0]]
+    if {![dict exists $seen $name]} {
+      dict set seen $name 1
+      lappend unique $item
+    }
+  }
+  set pins $unique
   foreach item $pins {
     lassign $item pin setup hold
     set db_pin [sta::sta_to_db_pin $pin]
@@ -270,7 +334,6 @@ proc mend_hold {buffer margin setup_spare prefix {only {}}} {
     # endpoint, run t30e left 17 endpoints of a power_ctl multiplier at
     # -41.4 ps at FF (rows to product, 150 ps of skew between two trunk
     # taps).
-    lassign $::env(HOLD_BUFFER_STEP_PS) step_fast step_slow
     set need   [expr {int(ceil(($margin - $hold) / $step_fast))}]
     set room   [expr {int(floor(($setup - $setup_spare) / $step_slow))}]
     set chain  [expr {max(1, min($need, $room, $::env(HOLD_CHAIN_MAX)))}]
@@ -584,16 +647,28 @@ global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 # On the slice, the detailed router's first pass read 847,000 violations
 # with the old wires in place, so there every signal wire goes and the
 # guides of the last global route lead the new one (ECO_CLEAR_ALL=1).
+# Clock nets keep their wires, so that the trees stay as extracted: in run
+# t31be every wire went, the clock nets' too, and the new route moved the
+# trees (func hold at FF from -15.5 ps on the ECO's input to -34.2 ps on
+# its output, both at scan inputs between trunk taps about 130 ps apart,
+# and setup from -149.7 to -171.7 ps), which no step of the ECO had timed.
+# The clock nets that the ECO changed lost their wires above.
 set cleared 0
+set kept_clock 0
 if {$::env(ECO_CLEAR_ALL)} {
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept_clock
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL))"
+summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL)), $kept_clock clock nets keep theirs"
 
 # ----------------------------------------------------------------------------
 # Detailed route
