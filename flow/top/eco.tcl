@@ -177,6 +177,123 @@ foreach inst [slew_violator_drivers] {
 }
 summary $report "eco      $upsized slew drivers sized up"
 
+# Loads still over the target after the sizing, on signal nets, whose
+# driver stands over ECO_BRANCH_UM away, get a repeater (ECO_DRIVER_BUFFER)
+# halfway between the driver and their centre, one a net: the slew there
+# is the long wire's, which a larger driver does not mend. Run t31be's
+# sign-off read 68 pins over the limit at SS after 807 sizings, most of
+# them at the far ends of repair_design's long-wire buffers (wire*,
+# place*, 365 to 509 ps). Clock nets and kept cells are passed over.
+proc slew_repeaters {cell far_um} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set loads [dict create]
+  set seen [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*" $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name"
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] isDoNotTouch]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend loads [$net getName] $iterm
+  }
+  set added 0
+  set lines {}
+  dict for {net_name iterms} $loads {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    if {$distance <= $far_um} {
+      continue
+    }
+    # Halfway, or a quarter of the way from either end where halfway lies
+    # over a slice or the PLL (insert_buffer stopped in the placer's
+    # legal position search on a point over a slice, t29's global routes)
+    set spot {}
+    foreach share {0.5 0.25 0.75} {
+      set mx [expr {int($dx + $share * ($cx - $dx))}]
+      set my [expr {int($dy + $share * ($cy - $dy))}]
+      set inside 0
+      foreach box $::eco_block_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$mx >= $x1 && $mx <= $x2 && $my >= $y1 && $my <= $y2} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        set spot [list $mx $my]
+        break
+      }
+    }
+    if {![llength $spot]} {
+      lappend lines [format "eco_rep  %-40s %d loads %.1f um away: every spot lies over a block, not mended" \
+        $net_name [llength $iterms] $distance]
+      continue
+    }
+    lassign $spot mx my
+    set name [format "eco_repeater_%04d" [incr ::slew_repeater_count]]
+    set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]] \
+      -buffer_name $name -net_name ${name}_net
+    incr added
+    lappend lines [format "eco_rep  %-40s %d loads %.1f um from %s, repeater halfway" \
+      $net_name [llength $iterms] $distance [[$driver getInst] getName]]
+  }
+  lappend lines "eco_rep  $added repeaters on long signal nets with loads over the slew target"
+  return $lines
+}
+set ::slew_repeater_count 0
+# Outlines of the blocks (slices, PLL), widened by 2 um
+set ::eco_block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    lappend ::eco_block_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+summary $report [join [slew_repeaters $::env(ECO_DRIVER_BUFFER) $::env(ECO_BRANCH_UM)] "\n"]
+
 # Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF whose setup slack at
 # SS covers the buffer gets a buffer at its pin. repair_timing -hold stalls
 # on these port registers (RSZ-0064), since their setup slack is too small
