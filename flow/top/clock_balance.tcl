@@ -491,8 +491,7 @@ proc balance_chain_stage {} {
 # first stage was clocked 162 ps before the mean at SS. Each register
 # gets the count of delay stages (TRUNK_DELAY_BUFFER, at its clock pin)
 # that makes the larger of its two corners' offsets from the mean least,
-# when that gains over PORT_BALANCE_MIN_PS and the register stands over
-# PORT_BALANCE_OFFSET_PS from the mean; registers of one clock net with
+# when that gains over PORT_BALANCE_MIN_PS; registers of one clock net with
 # the same count share the stages. A stage counts as the groups' chain
 # stage measured on the same parasitics. Late registers are reported only.
 # Returns the report lines and the count of stages added.
@@ -523,14 +522,7 @@ proc balance_ports_round {label apply} {
         set best_value $value
       }
     }
-    # A register within PORT_BALANCE_OFFSET_PS of the mean keeps its clock:
-    # the port constraints of each interface count from one register of
-    # its own, and a stage on some of its registers and not on others
-    # opens a skew inside the interface that its hold pays (run t31be:
-    # sign-off's func hold at FF -26.2 ps on 97 lane port registers fed by
-    # lane*_tready, 20 to 25 ps after their reference register, the
-    # stage's delay, with 17 ps of setup left at SS)
-    if {$before - $best_value < $gain_least || $before <= $::env(PORT_BALANCE_OFFSET_PS)} {
+    if {$before - $best_value < $gain_least} {
       set best 0
       set best_value $before
     }
