@@ -76,6 +76,7 @@ t31b    top      global route      -116.1    -1.86       -22.3        0         
 t31b    top      detailed route    -149.7    -4.63       -15.5        0         0        --
 t31be   top      ECO route         -171.7    -2.73       -34.2        --        0        9,331
 t32     top      global route      -42.2     -1.74       -50.8        0         --       8,933
+t31be   top      sign-off partial  -171.7    -2.71       -34.2        --        --       --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -237,4 +238,6 @@ Run t31be is t31b's third ECO (the first two stopped), its columns the
 ECO's own extraction after it. Run t32 builds the top anew on the flow
 of commit aea4fc0 (the PLL's M8 straps, the return lines placed by
 design) to the global route, two threads; its columns are the global
-routes' after repair.
+routes' after repair. The second t31be row is sign-off's partial run on
+t31be's final database (TNS over the 234 missing endpoints at SS; the
+hold column is the worst of all corners and modes).

@@ -271,5 +271,62 @@ Final stage (t31be, from the ECO)::
    final    insertion at 8570 flops 675.9 to 837.7 ps, spread 161.8 ps
    final    70,575 cells, 9,330.5 um2; layout picture doc/images/bf_top_route.png
 
-Sign-off's partial run on t31be was started after the final stage; it
-had not ended when this record was written.
+Sign-off's partial run on t31be
+===============================
+
+``signoff run signoff/bf_top.toml -D top=build/work/top_t31b/out -j 4``,
+first ``--only parasitics,slack,clocks,electrical,crossings`` (stopped by
+the end of a session after crossings), then ``--only
+parasitics,slack,clocks,electrical``: SIGNOFF PARTIAL, crossings PASS
+(12 of 12), parasitics PASS, slack, clocks and electrical open::
+
+   setup func SS  -171.7 ps  u_slice7/wgt_credit to u_wgt_dist.g_credit[7].u_return.stages[0]/D; 234 endpoints
+   setup func TT   -33.5 ps  the same path; 1 endpoint
+   hold  func FF   -34.2 ps  u_wgt_dist.g_credit[6].u_return.stages[0]/QN to u_power_ctl.g_column[0].u_pins.u_data.q[88]/SI; 128 endpoints
+   hold  func TT   -32.7 ps  the same path; 37 endpoints
+   hold  func SS   -26.9 ps  the same path; 5 endpoints
+   hold  shift FF  -34.2 ps  the same path; 142 endpoints (TT 43, SS 6)
+   clocks port_skew func SS core_clk  56.2 ps (at most 47.1); 101 of 616 port registers over
+          (TT 38.6 ps and FF 31.4 ps pass; cfg_clk and scan_clk pass; clock slew at TT 40.9 ps, passes)
+   electrical slew SS  68 pins over 320 ps; worst clock_trunk_084/A 865.1 ps, clock_trunk_083/A 683.0 ps
+              (TT 39, FF 36; shift the same)
+
+Classes of the misses (sign-off's ``timing/func/CORNER/sta.tsv``):
+
+- Setup at SS: input port paths, 202 of 234 (lane*_tready into the lane
+  port registers' D, 138; lyr_tdata and lyr_tuser into u_lyr_in's input
+  registers, 64), then u_lyr_in.pending to u_wgt_dist (10) and three
+  credit lines from the slices (the worst).
+- Hold at FF: lane*_tready into the lane port registers' D, 97 of 128;
+  scan inputs, 21; wgt_tdata/wgt_tvalid, 2; a slice pin, 1. The shift
+  mode's misses between u_reg_port's shadow, core and mirror registers of
+  t30e (-158.9 ps) are gone after the ECO's shift mend; shift hold now
+  follows the functional misses at the scan inputs.
+- The lane port register that fails hold worst (lane 2 stage 2 q[20],
+  -26.2 ps at FF, +29.5 ps of setup at SS) is clocked 64 ps before the
+  mean at SS and 45 ps after it at FF, with one port stage. Sign-off
+  counts each port's budget from the register nearest the mean at that
+  corner (``reference`` lines: u_power_ctl.state[2] at SS, lane 2's
+  q[46] at FF). The register's clock path, long trunk wires and a
+  three-stage delay chain ahead of its gate, changes less between the
+  corners than the mean does, so no whole stage puts it near the mean at
+  both.
+- The ECO made FF hold worse (-15.5 ps on its input, -34.2 ps after).
+  The worst path, a scan input between trunk taps 134 ps apart (launch
+  447 ps, capture 581 ps at FF), passes no cell that the ECO added, on
+  its data or its clock paths, and was not among the ECO's hold
+  endpoints; with ECO_CLEAR_ALL the ECO had cleared every wire, the clock
+  nets' too, and routed them anew, which is the change left on those
+  paths (the input's arrivals on them were not read). The ECO now keeps
+  the clock nets' wires (commit 455db9a).
+- The worst electrical pins are cfg_tree_clk's: the tree builder left 213
+  registers on one of its leaves, the tree stage's fanout tree stopped
+  where its buffers stood apart, and the leaf net then drove six buffers
+  across the die (311 ps at SS on that net in shift mode, by a separate
+  STA session on the ECO's database and extraction). trunk_fanout_tree
+  now groups such buffers within twice the diameter, level upon level
+  (commit 455db9a; run t33's tree stage: 46 buffers, FF hold at the tree
+  stage -102.6 ps against t32's -173.4 ps). The other pins over the limit
+  lie at the far ends of long signal wires; the ECO now puts a repeater
+  halfway to them (commit 934a8fe; 239 on t31be's ECO output in a trial
+  session).

@@ -764,28 +764,25 @@ global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 # On the slice, the detailed router's first pass read 847,000 violations
 # with the old wires in place, so there every signal wire goes and the
 # guides of the last global route lead the new one (ECO_CLEAR_ALL=1).
-# Clock nets keep their wires, so that the trees stay as extracted: in run
-# t31be every wire went, the clock nets' too, and the new route moved the
-# trees (func hold at FF from -15.5 ps on the ECO's input to -34.2 ps on
-# its output, both at scan inputs between trunk taps about 130 ps apart,
-# and setup from -149.7 to -171.7 ps), which no step of the ECO had timed.
-# The clock nets that the ECO changed lost their wires above.
+# Every signal and clock wire goes. Run t32's first ECO kept the clock
+# nets' wires (run t31be's sign-off had read FF hold at -34.2 ps against
+# -15.5 ps on the ECO's input, on paths that no ECO cell touched, after
+# the new route of every wire): the detailed route then stopped with 96
+# clock nets broken, all kept ones (DRT-0206, checkConnectivity). The extraction at
+# the ECO's start drops the router's patches from every wire (see the
+# detailed route below), so a kept wire is no longer whole, the likely
+# cause. Keeping the trees needs the input extraction in a session of its
+# own.
 set cleared 0
-set kept_clock 0
 if {$::env(ECO_CLEAR_ALL)} {
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr kept_clock
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
   }
 }
-summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL)), $kept_clock clock nets keep theirs"
+summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL))"
 
 # ----------------------------------------------------------------------------
 # Detailed route
