@@ -16,7 +16,7 @@ review of the plan together with the Bananaquit-BF interface. Each fix is
 part of the Bananaquit-BF specification or interface.
 
 Cases F1 to F11 come from a review of the first full pass, and cases F12
-and F13 from the reading of later runs' paths. The landed
+to F14 from the reading of later runs' paths. The landed
 design (slice run r11, top run t15 and their sign-off records) was read,
 without a flow run, for the faults that a block owner would find before
 hand-off. None of their fixes has been made yet. Each row gives the fix to
@@ -619,4 +619,30 @@ The cases are listed in the following table.
      - Sign-off hold in shift mode at SS and FF. Run t31b's ECO (t31be):
        645 shift endpoints under 5 ps, 508 mended with 6,239 buffers;
        ``reg_rdata`` outputs (ports, up to -197.2 ps at FF in shift
-       mode) not mended. No sign-off shift figure of t31be yet.
+       mode) not mended. Sign-off's partial run on t31be: shift hold
+       -34.2 ps at FF on 142 endpoints, all of them the functional
+       misses at scan inputs and lane port registers; none between
+       ``u_reg_port``'s shadow, core and mirror registers, and the 33
+       ``reg_rdata`` and ``reg_ack`` outputs pass (+135.6 ps and more at
+       FF). The ECO's own shift session reads those outputs 112 to
+       189 ps short on t32; the cause of the difference was not found, and the ECO
+       leaves ports as they are.
+   * - F14
+     - The tree builder left 213 of ``cfg_tree_clk``'s registers on one
+       of its leaves, and the tree stage's fanout tree over them stopped
+       at the level where its buffers stood apart: that leaf net drove
+       six buffers across the die. On t31be's extraction the scan clock
+       took 311 ps at SS over that one net, the register tree stood
+       143 ps after the core tree in shift mode and sign-off's worst
+       slew pin was at one of those buffers (865.1 ps at SS); the tree
+       stage's placement estimate did not show it, so its shift
+       balance put the register tree on the core tree there.
+     - high
+     - Made (commit 455db9a). Where a level's buffers stand apart, the
+       next level groups them within twice the cluster diameter, up to
+       32 times it, so that no level's net spans the whole spread.
+     - The tree stage and global routes of run t33 (t32's placement).
+       Tree stage: 46 buffers under that leaf, FF hold -102.6 ps after
+       repair (t32: -173.4 ps); global routes: the register tree
+       31.5 ps after the core tree in shift mode (t32: 180.3 ps). Not
+       yet routed or signed off.
