@@ -281,18 +281,6 @@ proc slew_repeaters {cell far_um} {
   lappend lines "eco_rep  $added repeaters on long signal nets with loads over the slew target"
   return $lines
 }
-set ::slew_repeater_count 0
-# Outlines of the blocks (slices, PLL), widened by 2 um
-set ::eco_block_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    lappend ::eco_block_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-summary $report [join [slew_repeaters $::env(ECO_DRIVER_BUFFER) $::env(ECO_BRANCH_UM)] "\n"]
 
 # Hold: each endpoint under ECO_HOLD_MARGIN_PS at FF whose setup slack at
 # SS covers the buffer gets a buffer at its pin. repair_timing -hold stalls
@@ -546,6 +534,22 @@ proc mend_clock_slews {label limit_ps cluster_um cell} {
 set ::clock_slew_count 0
 
 global_route -start_incremental
+# The repeaters go in inside the incremental global route, which then
+# routes their nets: run t32e's first complete ECO put them in ahead of
+# it, and its detailed route left their 192 output nets without wires
+# (the final stage's parasitics check stopped on them).
+set ::slew_repeater_count 0
+# Outlines of the blocks (slices, PLL), widened by 2 um
+set ::eco_block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    lappend ::eco_block_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+summary $report [join [slew_repeaters $::env(ECO_DRIVER_BUFFER) $::env(ECO_BRANCH_UM)] "\n"]
 # Clock nets that drive buffers and registers both go on the clock layers
 # once their registers hang on buffers of their own (clock_balance.tcl)
 if {$::env(CLOCK_LEAF_SPAN_UM) > 0} {
