@@ -77,6 +77,8 @@ t31b    top      detailed route    -149.7    -4.63       -15.5        0         
 t31be   top      ECO route         -171.7    -2.73       -34.2        --        0        9,331
 t32     top      global route      -42.2     -1.74       -50.8        0         --       8,933
 t31be   top      sign-off partial  -171.7    -2.71       -34.2        --        --       --
+t32     top      detailed route    -22.4     -0.36       -26.0        0         0        --
+t33     top      global route      -34.5     -1.32       -56.9        0         --       8,809
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -240,4 +242,7 @@ of commit aea4fc0 (the PLL's M8 straps, the return lines placed by
 design) to the global route, two threads; its columns are the global
 routes' after repair. The second t31be row is sign-off's partial run on
 t31be's final database (TNS over the 234 missing endpoints at SS; the
-hold column is the worst of all corners and modes).
+hold column is the worst of all corners and modes). The second t32 row
+is the first extraction of t32's routed database (the ECO's input), and
+t33 is t32's placement with the tree stage of commit 455db9a, to the
+global route (``runs/t32_top_route.rst``).

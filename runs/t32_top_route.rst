@@ -37,13 +37,13 @@ extracted top so far.
 t32e: ECO
 =========
 
-The first attempt kept the clock nets' wires through the ECO's
+Three attempts. The first kept the clock nets' wires through the ECO's
 clear-all route (commit 455db9a) and stopped at the end of its detailed
 route: 96 clock nets broken, all kept ones (DRT-0206, checkConnectivity;
 ``logs/11_eco_first.log``). The ECO's input extraction drops the
 router's patches from the wires it reads, the likely cause; the ECO
 clears every wire again (commit 9d5638b). The second attempt
-(``reports/eco.rpt``)::
+(``reports/eco_second.rpt``)::
 
    eco      792 slew drivers sized up
    eco_rep  258 repeaters on long signal nets with loads over the slew target
@@ -66,4 +66,45 @@ there at up to 1.30 ns, the net left by t32's tree stage, which clustered
 only nets over twice the cluster size), on that tree's fanout buffers
 (1.0 ns) and at the inputs of three of the new repeaters (0.70 to
 1.24 ns), where halfway is still too far from the driver.
+
+Its final stage stopped on its own check: 192 drivers without extracted
+parasitics, every one of them a new repeater
+(``logs/12_final_second.log``). The repeaters had gone in ahead of the
+ECO's incremental global route, which therefore gave their nets no
+guides, and the detailed route left them without wires. Its figures,
+read with those 192 nets unannotated and so not to be kept, were setup
+-59.4 ps at SS (TNS -1.80 ns) and FF hold -18.4 ps, the slice pins at
+464.3 to 521.6 ps and the flops at 666.9 to 768.1 ps (spread 101.2 ps;
+t31be: 675.9 to 837.7 ps). The repeaters now go in inside the
+incremental global route (commit 8f536df); the third attempt runs the
+ECO of that commit.
+
+t33: tree stage and global routes
+=================================
+
+t33 takes t32's placement and scan chains (``place.odb``, ``scan.odb``)
+and the tree stage of commit 455db9a: clock nets left with over the
+cluster size of registers get the fanout tree, whose levels group
+buffers that stand apart within twice the diameter (design review
+F14)::
+
+   tree stage   clknet_1_0__leaf_cfg_tree_clk: 35 registers, 22 buffers below it
+                clknet_1_1__leaf_cfg_tree_clk: 213 registers, 46 buffers (t32: 44)
+   after repair SS setup -42.4   SS hold -101.6   FF hold -102.6 ps (t32: -42.4, -101.6, -173.4)
+   shift session  register tree 589.0 -> 867.2 ps at SS with 15 delay cells
+                  (t32: 638.2 -> 842.4 ps with 11), core tree 839.7 ps
+
+   global routes after repair (7,959 s at 4 threads; t32: 10,376 s at 2)
+                SS setup -34.5 (TNS -1.32 ns)  SS hold -9.3 (TNS -0.01 ns)
+                FF setup +122.8                FF hold -56.9 (TNS -0.54 ns)
+                63,554 cells, 8,808.6 um2, overflow 0
+                (t32: -42.2 (-1.74), +8.1, +115.7, -50.8 (-0.39) ps; 65,281 cells, 8,933.4 um2)
+   shift trees  register tree +31.5 ps after the core tree (t32: +180.3 ps), reference tree +31.9 ps
+
+The register tree now stands near the core tree in shift mode on the
+global routes, which the tree stage's balance had not achieved before
+(F14). The hold misses left at FF are lane port registers fed by
+``lane*_tready`` with too little setup at SS for a buffer (the worst
+-57.0 ps, 8.6 ps of setup), the same class as t32's and t31be's.
+t33's detailed route was started at six threads beside t32e's ECO.
 

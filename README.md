@@ -46,10 +46,12 @@ last top through sign-off's partial run, drc and ir
 tree with commit 4ef1966; it is routed with 0 markers, and its ECO
 (run t31be, the flow of commits 9221f36 and 911de53, after two stopped
 attempts) ended with 0 markers and went through the final stage to GDS;
-sign-off's partial run on it had not ended when these lists were written
-(`runs/t31_top_route.rst`). Run t32 (to the
-global route) adds the PLL's M8 straps and the return lines placed by
-design. The testbench figures are from runs m11 and m12. CI (`.ci/run`
+sign-off's partial run on it is in `runs/t31_top_route.rst`. Run t32
+adds the PLL's M8 straps and the return lines placed by design; its
+routed database (0 markers) reads the best extracted timing of the top
+so far, and its ECO (run t32e, the flow of commit 8f536df) was running
+when these lists were written. Run t33 is t32's placement with the tree
+stage of commit 455db9a, to the global route (`runs/t32_top_route.rst`). The testbench figures are from runs m11 and m12. CI (`.ci/run`
 in a clean clone with an empty HOME) is given below the lists.
 
 Closed:
@@ -136,48 +138,47 @@ Closed:
   (run h01 on t15).
 
 Open (each row in `signoff/pending`):
-- the top's timing. t30e (sign-off's partial run) reads setup -217.0 ps
-  at SS, 158 of its 221 misses bus bits into slices 3, 6 and 7: global
-  placement had put every bus stage one column west of the slices it
-  feeds, and the last hop ran about 730 um (design review F12). The bus
-  stages are now placed by design (commit 04cf680). Run t31b, on that
-  placement: on the global routes after repair setup -116.1 ps and FF
-  hold -22.3 ps (t30: -50.6 and -39.7 ps) with no bus bit among the 106
-  misses; routed and extracted, setup -149.7 ps at SS with TNS
-  -4.63 ns (t30: -229.3 ps, -18.03 ns) and FF hold -15.5 ps (t30:
-  -50.6 ps); after its ECO (t31be, the ECO's own extraction) setup
-  -171.7 ps with TNS -2.73 ns and FF hold -34.2 ps, the ECO's 6,239
-  shift hold buffers and 24 port stages having moved paths that it does
-  not time again before its route. Its worst paths: the first stage of a credit line from
-  slice 7 (one bit at the slice's pin, the other at the west end; the
-  return lines are placed by design from t32 on, commit aea4fc0) and
-  `u_lyr_in.pending` into the west end's gain and credit logic
-  (`runs/t31_top_route.rst`). Run t32, with the return lines placed,
-  ends its global routes' setup repair at -41.9 ps (t31b: -145.9 ps)
-  and reads setup -42.2 ps and FF hold -50.8 ps after the hold mend,
-  the best global routes of the top so far;
-  its tree stage leaves -173.4 ps of hold at FF on the `cfg_clk`
-  registers behind the clustered tree for the route stage's mend. On t30e, func hold -41.4 ps at FF inside
-  one `power_ctl` multiplier (the ECO's hold mend now puts in chains,
-  commit 04cf680) and shift hold -158.9 ps at FF on D pins that the
-  flow did not time (F13; the ECO now mends shift hold, commit
-  ee3d6bc). Each register group stays up to 57 ps early against the
-  slice flops' mean, reported only; the group target should come from
-  the paths at the slice ports (findings F2, F3, F5);
-- electrical: 136 pins over the slew limit at SS on t29e, the worst
-  (788 ps) on one `cfg_clk` tree net with two flops among its buffers,
-  which the global router therefore routed 415 um on M2 and M3; the ECO
-  now buffers such registers apart (t30e: three nets, five buffers);
-  t30e has 152 pins over at SS, the worst 751.6 ps at the input of a
-  spine repeater, and none of the `cfg_clk` tree's;
-- clocks: t29e's port registers pass at FF (46.3 ps) and one of 616
-  (lane 0's last stage's in_ready, late) is over at SS (60.0 ps)
-  against 47 ps; 13 clock pins over 60 ps of slew at TT on the same
-  `cfg_clk` net. On t30e every port register is within 47 ps of the
-  mean at every corner (at most 29.5 ps) and 7 clock pins are over
-  60 ps of slew at TT (104.9 ps at a lane register). The ECO's port
-  register balance finds
-  nothing to delay: a stage adds twice as much at SS as at FF;
+- the top's timing. Sign-off's partial run on t31be (t31b's ECO and
+  final stage) reads setup -171.7 ps at SS on 234 endpoints, 202 of them
+  input port paths (`lane*_tready` into the lane port registers, and
+  `lyr_tdata`/`lyr_tuser` into `u_lyr_in`), the worst a credit line's
+  first stage from slice 7; func hold -34.2 ps at FF on 128 endpoints,
+  97 of them lane port registers fed by `lane*_tready` and 21 scan
+  inputs; shift hold the same paths (142 endpoints), with none of t30e's
+  misses between `u_reg_port`'s shadow, core and mirror registers left
+  after the ECO's shift mend. A lane port register that fails hold
+  stands 64 ps before the core_clk mean at SS and 45 ps after it at FF:
+  its clock path changes less between the corners than the mean does,
+  and port budgets count from the register nearest the mean at each
+  corner. Run t32 (return lines placed by design, commit aea4fc0), routed
+  with 0 markers and extracted: setup -22.4 ps at SS with TNS -0.36 ns,
+  FF hold -26.0 ps (t31b: -149.7 ps, -4.63 ns, -15.5 ps). Its ECO's
+  second attempt read -46.6 ps and -20.0 ps after it, and its final stage
+  stopped on 192 repeater nets left unrouted (mended, commit 8f536df);
+  the third attempt was running when this was written. The ECO worsens
+  the worst setup path after its edits (t31be: -149.7 to -171.7 ps,
+  t32e: -22.4 to -46.6 ps), which it does not time between its edits and
+  its new route of every wire, the clock nets' too (keeping the clock
+  nets' wires broke 96 of them in the detailed route, since the ECO's
+  input extraction drops the router's patches; commit 9d5638b). Run
+  t33 (t32's placement, the tree stage of commit 455db9a): global routes
+  after repair setup -34.5 ps and FF hold -56.9 ps, the register tree
+  31.5 ps after the core tree in shift mode (t32: 180.3 ps). Each
+  register group stays up to 68 ps off the slice flops' mean, reported
+  only (findings F2, F3, F5);
+- electrical: 68 pins over the slew limit at SS on t31be (sign-off's
+  partial run), the worst 865.1 ps on `cfg_tree_clk`'s fanout buffers,
+  where one leaf net of the tree builder drove six buffers across the die
+  (design review F14; the tree stage now groups such buffers level upon
+  level, commit 455db9a), the others at the far ends of long signal
+  wires, to which the ECO now adds a repeater halfway (commit 934a8fe).
+  On t32e's ECO output 84 pins are over, the worst on the `cfg_tree_clk`
+  leaf that t32's tree stage left with 34 registers (1.30 ns; the
+  current tree stage clusters nets over the cluster size) and at three
+  repeaters still too far from their drivers;
+- clocks: on t31be the core_clk port registers pass at TT and FF
+  (38.6 and 31.4 ps) and 101 of 616 are over 47 ps at SS (56.2 ps);
+  clock slew at TT passes (40.9 ps);
 - the forwarded clocks leave 55 to 87 ps after the port registers' mean
   (t29e, flat): the tree stage takes them from leaf nets that are
   already late and can only delay;
