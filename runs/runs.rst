@@ -79,6 +79,7 @@ t32     top      global route      -42.2     -1.74       -50.8        0         
 t31be   top      sign-off partial  -171.7    -2.71       -34.2        --        --       --
 t32     top      detailed route    -22.4     -0.36       -26.0        0         0        --
 t33     top      global route      -34.5     -1.32       -56.9        0         --       8,809
+t32e    top      ECO route         -57.7     -1.09       -15.8        --        0        9,528
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the

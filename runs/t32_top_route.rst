@@ -76,8 +76,21 @@ read with those 192 nets unannotated and so not to be kept, were setup
 -59.4 ps at SS (TNS -1.80 ns) and FF hold -18.4 ps, the slice pins at
 464.3 to 521.6 ps and the flops at 666.9 to 768.1 ps (spread 101.2 ps;
 t31be: 675.9 to 837.7 ps). The repeaters now go in inside the
-incremental global route (commit 8f536df); the third attempt runs the
-ECO of that commit.
+incremental global route (commit 8f536df). The third attempt, on the ECO
+of that commit, made the same edits (``reports/eco.rpt``)::
+
+   eco      792 slew drivers sized up; 258 repeaters; 26 clock pin buffers
+   eco_port 49 port registers delayed by 4 stages
+   eco_shift 807 shift endpoints under 5 ps, 769 mended with 6,700 buffers
+   eco      213 hold buffers at endpoints; 8,574 cells new or changed; drc markers 0
+   eco_out  SS setup -57.7 (TNS -1.09 ns)   SS hold +14.3
+            FF setup +106.2                  FF hold -15.8 ps (TNS -0.09 ns)
+            73,063 cells, 9,528.2 um2; 80 pins over the slew limit
+
+Against its input (-22.4 ps, TNS -0.36 ns; FF hold -26.0 ps) the ECO
+mended hold and worsened setup by 35 ps (TNS by 0.73 ns), as on t31be.
+It times its edits on the input extraction and routes every wire anew
+afterwards; which of the two moved the paths was not read in this run.
 
 t33: tree stage and global routes
 =================================
@@ -106,5 +119,7 @@ global routes, which the tree stage's balance had not achieved before
 (F14). The hold misses left at FF are lane port registers fed by
 ``lane*_tready`` with too little setup at SS for a buffer (the worst
 -57.0 ps, 8.6 ps of setup), the same class as t32's and t31be's.
-t33's detailed route was started at six threads beside t32e's ECO.
+t33's detailed route, at six threads beside t32e's ECO: 0 markers,
+4,635 s. Its ECO on the flow of commit 8f536df was started after
+t32e's.
 

@@ -49,9 +49,10 @@ attempts) ended with 0 markers and went through the final stage to GDS;
 sign-off's partial run on it is in `runs/t31_top_route.rst`. Run t32
 adds the PLL's M8 straps and the return lines placed by design; its
 routed database (0 markers) reads the best extracted timing of the top
-so far, and its ECO (run t32e, the flow of commit 8f536df) was running
-when these lists were written. Run t33 is t32's placement with the tree
-stage of commit 455db9a, to the global route (`runs/t32_top_route.rst`). The testbench figures are from runs m11 and m12. CI (`.ci/run`
+so far; its ECO (run t32e, the flow of commit 8f536df) ended with
+0 markers, and its final stage was running when these lists were
+written. Run t33 is t32's placement with the tree
+stage of commit 455db9a, routed (`runs/t32_top_route.rst`). The testbench figures are from runs m11 and m12. CI (`.ci/run`
 in a clean clone with an empty HOME) is given below the lists.
 
 Closed:
@@ -153,17 +154,18 @@ Open (each row in `signoff/pending`):
   corner. Run t32 (return lines placed by design, commit aea4fc0), routed
   with 0 markers and extracted: setup -22.4 ps at SS with TNS -0.36 ns,
   FF hold -26.0 ps (t31b: -149.7 ps, -4.63 ns, -15.5 ps). Its ECO's
-  second attempt read -46.6 ps and -20.0 ps after it, and its final stage
-  stopped on 192 repeater nets left unrouted (mended, commit 8f536df);
-  the third attempt was running when this was written. The ECO worsens
-  the worst setup path after its edits (t31be: -149.7 to -171.7 ps,
-  t32e: -22.4 to -46.6 ps), which it does not time between its edits and
-  its new route of every wire, the clock nets' too (keeping the clock
+  second attempt left 192 repeater nets unrouted, on which the final
+  stage's own check stopped (mended, commit 8f536df); the third (t32e)
+  reads setup -57.7 ps with TNS -1.09 ns and FF hold -15.8 ps on its own
+  extraction. The ECO worsens setup after its edits (t31be: -149.7 to
+  -171.7 ps, t32e: -22.4 to -57.7 ps): it times its edits on its input
+  extraction and then routes every wire anew, the clock nets' too (keeping the clock
   nets' wires broke 96 of them in the detailed route, since the ECO's
   input extraction drops the router's patches; commit 9d5638b). Run
   t33 (t32's placement, the tree stage of commit 455db9a): global routes
   after repair setup -34.5 ps and FF hold -56.9 ps, the register tree
-  31.5 ps after the core tree in shift mode (t32: 180.3 ps). Each
+  31.5 ps after the core tree in shift mode (t32: 180.3 ps), then routed
+  with 0 markers; its ECO was started after t32e's. Each
   register group stays up to 68 ps off the slice flops' mean, reported
   only (findings F2, F3, F5);
 - electrical: 68 pins over the slew limit at SS on t31be (sign-off's
@@ -172,7 +174,7 @@ Open (each row in `signoff/pending`):
   (design review F14; the tree stage now groups such buffers level upon
   level, commit 455db9a), the others at the far ends of long signal
   wires, to which the ECO now adds a repeater halfway (commit 934a8fe).
-  On t32e's ECO output 84 pins are over, the worst on the `cfg_tree_clk`
+  On t32e's ECO output 80 pins are over, the worst on the `cfg_tree_clk`
   leaf that t32's tree stage left with 34 registers (1.30 ns; the
   current tree stage clusters nets over the cluster size) and at three
   repeaters still too far from their drivers;
@@ -204,9 +206,9 @@ Open (each row in `signoff/pending`):
   figures are those of t15 (run h01), and the release run and release
   1.0 wait for a signed-off top.
 
-CI passed all eight steps on 9221f36; the commits after it change the
-ECO script (not a CI step), documents, records and the pending list
-only.
+CI passed all eight steps on ea9aae1 in a clean clone with an empty
+HOME; the commits after it change the pending list, documents and
+records only.
 
 ## Targets and measured results
 
