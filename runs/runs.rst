@@ -80,6 +80,7 @@ t31be   top      sign-off partial  -171.7    -2.71       -34.2        --        
 t32     top      detailed route    -22.4     -0.36       -26.0        0         0        --
 t33     top      global route      -34.5     -1.32       -56.9        0         --       8,809
 t32e    top      ECO route         -57.7     -1.09       -15.8        --        0        9,528
+t32e    top      GDS               -68.2     -2.93       -10.9        --        0        9,528
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the

@@ -92,6 +92,20 @@ mended hold and worsened setup by 35 ps (TNS by 0.73 ns), as on t31be.
 It times its edits on the input extraction and routes every wire anew
 afterwards; which of the two moved the paths was not read in this run.
 
+Final stage (t32e, from the ECO; ``reports/final.rpt``)::
+
+   final    SS setup -68.2 (TNS -2.93 ns)   SS hold +23.0
+            FF setup +100.5                  FF hold -10.9 (TNS -0.06 ns)
+   final    insertion at 8 slice pins 455.7 to 510.4 ps (budget 370 ps)
+   final    insertion at 8570 flops 658.1 to 766.1 ps, spread 108.0 ps
+   final    73,063 cells, 9,528.2 um2; unannotated drivers 0
+            layout picture doc/images/bf_top_route.png
+
+(t31be: -171.7 ps, -34.2 ps; slice pins 525.5 to 547.9 ps, flops 675.9
+to 837.7 ps). Sign-off's partial run (parasitics, slack, clocks,
+electrical, crossings) and its ir on t32e were started after the final
+stage; their figures are not in this record.
+
 t33: tree stage and global routes
 =================================
 

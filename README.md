@@ -12,7 +12,7 @@ copies of the hardened slice `bf_slice` (nine SRAMs each, 72 in all) and
 the fractional-N PLL `fracn_pll`, whose views are written here from its
 data sheet.
 
-Routed top (run t31be, left; written by the top's final stage,
+Routed top (run t32e, left; written by the top's final stage,
 `flow/top/image.tcl`) and routed slice (run r17, right): the top's own
 cells and wires in the spine between the two slice rows, in the east
 strip and in the channels at the slice pins, with the slices as plain
@@ -50,8 +50,9 @@ sign-off's partial run on it is in `runs/t31_top_route.rst`. Run t32
 adds the PLL's M8 straps and the return lines placed by design; its
 routed database (0 markers) reads the best extracted timing of the top
 so far; its ECO (run t32e, the flow of commit 8f536df) ended with
-0 markers, and its final stage was running when these lists were
-written. Run t33 is t32's placement with the tree
+0 markers and went through the final stage to GDS; sign-off's partial
+run and ir on it were started after these lists were written and are not
+in the repository. Run t33 is t32's placement with the tree
 stage of commit 455db9a, routed (`runs/t32_top_route.rst`). The testbench figures are from runs m11 and m12. CI (`.ci/run`
 in a clean clone with an empty HOME) is given below the lists.
 
@@ -157,7 +158,9 @@ Open (each row in `signoff/pending`):
   second attempt left 192 repeater nets unrouted, on which the final
   stage's own check stopped (mended, commit 8f536df); the third (t32e)
   reads setup -57.7 ps with TNS -1.09 ns and FF hold -15.8 ps on its own
-  extraction. The ECO worsens setup after its edits (t31be: -149.7 to
+  extraction, and -68.2 ps (TNS -2.93 ns) and -10.9 ps in the final
+  stage, with the slice pins at 455.7 to 510.4 ps and the flops at 658.1
+  to 766.1 ps (t31be: 525.5 to 547.9 and 675.9 to 837.7 ps). The ECO worsens setup after its edits (t31be: -149.7 to
   -171.7 ps, t32e: -22.4 to -57.7 ps): it times its edits on its input
   extraction and then routes every wire anew, the clock nets' too (keeping the clock
   nets' wires broke 96 of them in the detailed route, since the ECO's
@@ -218,8 +221,8 @@ in the following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | 941.18 ps, SS, 5% OCV, 30 ps uncertainty, within 5% | slice -23.1 ps; top +0.4 ps | r06, t23 |
-| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -44.4 ps at the tree stage (t27), -59.0 ps on the global routes after repair (t28), -217.9 ps routed (t26, sign-off) | r17, t27, t28, t26 |
-| Hold | met at every corner | slice routed: +2.8 ps at FF (sign-off); top routed: -87.4 ps at FF in the functional mode, -178.4 ps in shift (sign-off) | r17, t26 |
+| Setup after the clock tree or routing | met at SS | slice routed: +10.7 ps (sign-off); top: -42.2 ps on the global routes after repair (t32), -22.4 ps routed and extracted (t32), -57.7 ps after its ECO (t32e, the ECO's extraction), -171.7 ps on t31be (sign-off) | r17, t32, t32e, t31be |
+| Hold | met at every corner | slice routed: +2.8 ps at FF (sign-off); top routed: -34.2 ps at FF in the functional mode and in shift (t31be, sign-off), -15.8 ps at FF after t32e's ECO (the ECO's extraction) | r17, t31be, t32e |
 | Lanes per slice | 3 or 4, nearest 27,000 cells | 3 (37,093 cells with 4, 35,621 with 3) | r01 |
 | Symbol latency | at most 26,000 cycles with 3 lanes | 22,744 cycles, judged by the bench | m08 `test=workload` |
 | Subcarrier cycles | at most 86 with 3 lanes | 86 | bench `test=workload` |
@@ -231,7 +234,7 @@ in the following table.
 | Channels between slices | at most 12 um | 11.77 um | t15 (`make check-utilization`) |
 | Outline | about 1.6:1 | 828.2 x 515.7 um, 1.61:1 | t15 |
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
-| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | slice pins at 502 to 515 ps at the tree stage (t27); routed 548 to 588 ps to the slice pins, flops up to 897 ps (t26, final stage); in the slice 290 ps (r17); routed flat 896.7 ps (t26 with r17's slice, `make check-clock-insertion`) | t27, t26, r17 |
+| Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | routed 455.7 to 510.4 ps to the slice pins, flops up to 766.1 ps (t32e, final stage); in the slice 290 ps (r17); routed flat 896.7 ps (t26 with r17's slice, `make check-clock-insertion`) | t32e, r17, t26 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 and top M1-M7, each with 0 markers left by the router | r17, t26 |
