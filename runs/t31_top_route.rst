@@ -275,8 +275,8 @@ Sign-off's partial run on t31be
 ===============================
 
 ``signoff run signoff/bf_top.toml -D top=build/work/top_t31b/out -j 4``,
-first ``--only parasitics,slack,clocks,electrical,crossings`` (stopped by
-the end of a session after crossings), then ``--only
+first ``--only parasitics,slack,clocks,electrical,crossings`` (stopped, with every
+other run on the machine, after crossings), then ``--only
 parasitics,slack,clocks,electrical``: SIGNOFF PARTIAL, crossings PASS
 (12 of 12), parasitics PASS, slack, clocks and electrical open::
 
@@ -329,4 +329,4 @@ Classes of the misses (sign-off's ``timing/func/CORNER/sta.tsv``):
   stage -102.6 ps against t32's -173.4 ps). The other pins over the limit
   lie at the far ends of long signal wires; the ECO now puts a repeater
   halfway to them (commit 934a8fe; 239 on t31be's ECO output in a trial
-  session).
+  OpenROAD run).

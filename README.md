@@ -195,8 +195,8 @@ Open (each row in `signoff/pending`):
   with them added to a copy of t30e's final database, sign-off's ir
   reads VDDA 0.472% and VSSA 0.356% (`runs/t31_top_route.rst`). No top
   has been built and signed off with them yet;
-- clock insertion (R6): the slice pins at 548 to 600 ps extracted in
-  t29e against 370 ps, after four attempts (t18 to t20, t22), limited
+- clock insertion (R6): the slice pins at 455.7 to 510.4 ps in t32e's
+  final stage (548 to 600 ps extracted in t29e) against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
   tree reaches its flops at 290 ps against 225 ps (r17);
 - the top's sign-off: partial runs only. The project's flat timing and
