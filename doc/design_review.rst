@@ -149,8 +149,8 @@ The cases are listed in the following table.
      - high
      - The nominal gains are copied after a set's last beat, the passes
        run from them and the result is installed at the next slot start.
-       A gain write reaches the first slot whose set ends after it
-       (interface, section 5.1).
+       A gain write acknowledged before a set's last beat reaches that
+       set's slot (interface, section 5.1).
      - ``test=slot_gain`` (a gain raised for the second of three slots,
        cut there and back in the third), ``test=workload``.
    * - R9

@@ -146,11 +146,11 @@ The PLL multiplies ``ref_clk`` by PLL_DIV, an unsigned 8.24 ratio. The
 reset value 0x08A5_8AAB is 8.646647, which gives 1,062.500002 MHz from
 122.88 MHz (2.3 ppb high, the rounding of the 24-bit fraction). PLL_CTRL
 resets with the enable set, so the PLL starts at 1.0625 GHz without
-software. A write to either register relocks the PLL and holds the core
-in reset until it has locked (Bananaquit-BF interface, section 7.2). The
-PLL's data sheet gives no lock time. The project's simulation model locks
-after 32 reference cycles, which is a figure of the model only, so
-software must wait for STATUS bit 0.
+software. A write that changes PLL_DIV or PLL_CTRL relocks the PLL and
+holds the core in reset until it has locked (Bananaquit-BF interface,
+section 7.2). The PLL's data sheet gives no lock time. The project's
+simulation model locks after 32 reference cycles, which is a figure of the
+model only, so software must wait for STATUS bit 0.
 
 3.3 Forwarded clocks
 --------------------
@@ -398,8 +398,8 @@ Either reset can be asserted alone. After a core reset the registers keep
 their values and are copied to the core again. A ``cfg_rst_n`` also
 returns the PLL divider and enable to their reset values. If they had been
 changed, the PLL relocks and the core is held in reset until it has. A
-write to PLL_DIV or PLL_CTRL has the same effect, so it loses every pending
-set and the slot in progress.
+write that changes PLL_DIV or PLL_CTRL has the same effect, so it loses
+every pending set and the slot in progress.
 
 7 Configuration
 ===============
@@ -408,7 +408,8 @@ A slot is prepared by programming its configuration, sending its weight
 set and then starting it on the layer stream. The steps for slot n are:
 
 1. Write GAIN0 to GAIN7, PASS_CTRL and PWR_LIMIT as needed. A write
-   reaches the first slot whose weight set ends after the write.
+   acknowledged before the last beat of slot n's set reaches slot n
+   (Bananaquit-BF interface, section 5.1).
 2. Send the weight set of slot n, 10,496 beats in the order group,
    antenna, layer. The first beat has ``wgt_tuser[0]`` high and n in
    ``wgt_tuser[4:1]``, and the last beat has ``wgt_tlast`` high.
@@ -600,8 +601,10 @@ Ports                          Referred to   Arcs
                                              ``cfg_clk`` tree as clock tree
                                              arcs
 ``ref_clk``                    --            clock tree arcs
-``lyr_tlast`` to               --            combinational arc
-``lyr_tready``
+``lyr_tlast`` to               --            combinational arc in the views
+``lyr_tready``                               of run t15; the RTL since run
+                                             m06 registers the ready, so the
+                                             next views will not have it
 ``rst_n``, ``cfg_rst_n``,      --            none: the resets are
 ``scan_*``                                   asynchronous, and the chains
                                              carry data in shift mode only

@@ -46,8 +46,9 @@ Port              Dir    Width  Function
 -----------------------
 
 One beat carries two neighbouring subcarriers of one layer and one PRB.
-The six beats of a PRB are sent back to back in subcarrier order; PRBs and
-layers may come in any order within a symbol.
+The six beats of a PRB follow one another in subcarrier order, with no
+beat of another PRB between them, and ``lyr_tvalid`` may be low between
+them. PRBs and layers may come in any order within a symbol.
 
 =================  =====  =====  ============================================
 Port               Dir    Width  Function
@@ -73,7 +74,7 @@ Field               Meaning
 ``tuser[10:3]``     PRB, 0 to 161
 ``tuser[11]``       first beat of a PRB (beat 0)
 ``tuser[12]``       slot start: first beat of the first symbol of a slot
-``tuser[16:13]``    slot number, modulo 16
+``tuser[16:13]``    slot number, modulo 16, read on slot start beats
 ==================  ====================================================
 
 ``tlast`` is set on the last beat of a PRB that ends a symbol. A slot
@@ -250,14 +251,15 @@ set: the gains that the passes produced are applied from the slot start
 beat on, and every symbol of the slot is computed with the set's weights.
 
 The nominal gains, PASS_MAX and PWR_LIMIT that a set's passes use are
-copied from the registers after the set's last beat. A gain write therefore
-reaches the first slot whose weight set ends after the write, and a cut
-never carries into the next slot.
+copied from the registers after the set's last beat. A write acknowledged
+before a set's last beat reaches that set, one acknowledged after STATUS
+bit 3 is set for it does not, and one in between may. A cut never carries
+into the next slot.
 
 The block holds two weight sets: the one in use and one pending. After the
 last beat of a set, ``wgt_tready`` stays low until that set is installed
-at its slot start or discarded, and until the symbols of the set before it
-have been computed.
+at its slot start or discarded. After an install it also stays low until
+the symbols of the set before it have been computed.
 
 A symbol is computed once its ``tlast`` beat has been accepted.
 ``lyr_tready`` stays low on a ``tlast`` beat until the previous symbol has
@@ -271,8 +273,10 @@ registers. While the previous symbol is computed, ``lyr_tready`` is
 therefore low in the cycle after each transfer and rises in the next cycle
 only if the beat then waiting at the pin has ``tlast`` low: each beat of
 the next symbol takes at least two cycles, and its ``tlast`` beat waits at
-the pin until the previous symbol has been computed. At other times the layer
-stream takes one beat a cycle.
+the pin until the previous symbol has been computed. At other times the
+layer stream takes one beat a cycle, except that slices 2 and 6 take at
+most eight grid words (16 beats) in 17 cycles and slices 3 and 7 in 19
+cycles, and ``lyr_tready`` is low in the cycle after each ``tlast`` beat.
 
 5.2 Dropped slots and discarded sets
 ------------------------------------
@@ -337,7 +341,8 @@ released inside the block.
 The core copies the whole configuration (gains, PASS_MAX, PWR_LIMIT) by a
 request and acknowledge with the register domain: once both domains are
 out of reset, and after the last beat of each weight set. The passes of a
-set start only after its copy has been acknowledged.
+set start only after its copy has been acknowledged. They use the last copy
+acknowledged before they start.
 
 7 Registers
 ===========
@@ -356,7 +361,8 @@ ignored.
 7.2 Register map
 ----------------
 
-The registers are listed in the following table.
+The registers are listed in the following table. Bits outside the fields
+read as 0.
 
 =========  ===============  ====  ============  ===============================
 Address    Name             Type  Reset         Fields
@@ -364,7 +370,8 @@ Address    Name             Type  Reset         Fields
 0x00       ID               RO    0xBF01_010L   [31:16] 0xBF01, [15:8] 1,
                                                 [3:0] lanes per slice (L)
 0x01       PASS_CTRL        RW    0x0000_0008   [3:0] PASS_MAX, 0 to 8;
-                                                larger values act as 8
+                                                larger values are kept and
+                                                act as 8
 0x02       PWR_LIMIT        RW    0xFFFF_FFFF   antenna power limit, units of
                                                 2^10 (section 4.3)
 0x08-0x0F  GAIN0-GAIN7      RW    0x0000_4000   [15:0] nominal gain of layer
@@ -372,18 +379,21 @@ Address    Name             Type  Reset         Fields
 0x10       PLL_DIV          RW    0x08A5_8AAB   PLL divider, unsigned 8.24
 0x11       PLL_CTRL         RW    0x0000_0001   [0] PLL enable
 0x18       STATUS           RO    --            [0] PLL locked, [1] core in
-                                                reset, [2] a set is pending,
-                                                [3] the pending set's passes
+                                                reset, [2] a set has been
+                                                received in full and not yet
+                                                installed or discarded, [3]
+                                                the pending set's passes
                                                 have ended
 0x19       SLOT_STATUS      RO    0             [15:0] slots installed,
                                                 [31:16] slots dropped, both
                                                 wrapping
 0x1A       PASS_STATUS      RO    0             [3:0] passes run for the
-                                                last set, [4] still
-                                                overloaded after the last
-                                                pass, [15:8] layers cut,
-                                                [31:16] longest pass in
-                                                core cycles
+                                                last set, [4] the last pass
+                                                found an antenna overloaded,
+                                                [15:8] layers cut in any pass
+                                                of the set, one bit a layer,
+                                                [31:16] longest pass of the
+                                                set in core cycles
 0x20-0x27  APPLIED0-7       RO    0             [15:0] gain of layer 0 to 7
                                                 installed at the last slot
                                                 start
@@ -391,9 +401,13 @@ Address    Name             Type  Reset         Fields
 
 Core status (STATUS bits 1 to 3, SLOT_STATUS, PASS_STATUS and the applied
 gains) is copied into ``cfg_clk`` registers continuously, so a read never
-waits for the core clock. After a core reset these registers read 0. A
-pass is counted from the cycle its energy streams are started to the cycle
-its gains are updated.
+waits for the core clock. After a core reset these registers read 0.
+After ``cfg_rst_n`` they also read 0, and STATUS bits 0 and 1 read 0 and 1,
+until the mirror refills, within 12 ``cfg_clk`` cycles of ``cfg_rst_n``
+rising. PASS_STATUS is written when a set's passes end, and not when a
+discard stops them. A pass is counted from the cycle its energy streams
+are started to the cycle its gains are updated.
 
-A write to PLL_DIV or PLL_CTRL reaches the PLL within eight ``ref_clk``
-cycles. The PLL then relocks, and the core is held in reset until it has.
+A write that changes PLL_DIV or PLL_CTRL reaches the PLL within eight
+``ref_clk`` cycles. The PLL then relocks, and the core is held in reset
+until it has. A write of the value a register holds has no effect.

@@ -113,6 +113,19 @@ for each slice, spends one for each entry it sends to the slice and regains
 one with each credit pulse. A symbol end event goes to all eight slices at
 once and spends a credit of each. Entries reach a slice in the order sent.
 
+The top drives the slice by the following rules, and the slice is
+specified for inputs that keep them.
+
+- In a symbol the top sends the slice all three words of each of its
+  layer and PRB pairs that the layer stream carries, then the symbol end
+  event, which hands the half just written to the compute.
+- The next symbol end event follows only after the slice's ``sym_done``
+  for the previous one.
+- ``wgt_start`` is sent only for the half that no symbol still to be
+  computed uses, and only while no energy stream runs.
+- ``pass_start`` is sent only while ``set_done`` is high and the previous
+  energy stream has ended.
+
 The energy stream has no back pressure. After ``pass_start`` the slice
 sends its 128 energy words, word m = 4a + l/2 holding E[a][l] for the two
 layers of the pair, in ascending m on consecutive cycles, starting a fixed
@@ -741,14 +754,16 @@ same cycle. Slice-to-spine paths share the clock trunk down to their tap
 (section 7.1).
 
 The grid bus needs enough credits to cover its round trip at the layer
-stream's full rate of half a grid word a cycle. The round trip to the
-slices of column 3 is about 14 cycles with the fewest stages (5 stages
-out, 2 in the slice's write buffer, 6 stages back from its east pins and 1
-in the scatter), so the 8 credits carry 8/14 = 0.57 words a cycle
-(estimate). A round trip of
-more than 16 cycles throttles the layer stream during a burst to one
-slice. The weight bus runs below one weight a cycle with the same round
-trip, which is harmless because a set has a whole slot to arrive.
+stream's full rate of half a grid word a cycle. In the RTL the round trip
+is 17 cycles to the slices of column 2 and 19 to those of column 3 (4
+scatter stages, 4 or 5 bus stages out, 4 in the slice, 4 or 5 back and
+the credit count), so the 8 credits carry 8/19 = 0.42 words a cycle to
+column 3. A burst of more than 16 beats to one slice of columns 2 and 3
+therefore waits for credits (Bananaquit-BF interface, section 5.1).
+Columns 0 and 1, at 12 and 14 cycles, do not wait. The weight bus, whose
+round trip lacks the scatter's stages, runs below one weight a cycle to
+the far columns, which is harmless because a set has a whole slot to
+arrive.
 
 8.6 Power pass
 --------------

@@ -482,9 +482,10 @@ with ``SLICE_LANES`` of the design's package ``bf_pkg``.
 
 A weight set whose last beat is followed within a few ``cfg_clk`` cycles
 by ``cfg_rst_n`` may take its gains from the registers before the reset or
-from their reset values, because the interface does not say which copy
-the reset meets. The bench writes the reset values before such a set, so
-that both give the same samples.
+from their reset values, because its passes use the copy acknowledged
+last before they start, and that depends on where the reset falls. The
+bench writes the reset values before such a set, so that both give the
+same samples.
 
 3.8 Shared banks
 ----------------
