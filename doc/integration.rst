@@ -519,23 +519,26 @@ The specification allows a static drop of 2% on each rail, of which the
 block takes 1% inside its slices and 1% at its top level. The drop of the
 chip's grid up to the block's bumps is outside both. VDDA and VSSA are
 limited to 1% at 6 mA, that is 7 mV, so the path from each bump to the PLL
-pin must stay below 1.17 ohm. The figures, with ideal supplies at the bump
-points of section 2.3, are given in the following table.
+pin must stay below 1.17 ohm. The drops in sign-off's ir, with each rail
+fed at the pad points of section 2.3, are given in the following table.
 
 ===========  =====  ======  =================  =================
 Rail         Level  Limit   Measured           Run
 ===========  =====  ======  =================  =================
 VDD, VSS     slice  1%      0.69% (4.9 mV)     r11 sign-off
-VDD          top    1%      2.25% (15.7 mV)    t15 sign-off
-VSS          top    1%      3.06% (21.4 mV)    t15 sign-off
-VDDA         top    1%      0.12% (0.84 mV)    t15 own check
-VSSA         top    1%      0.06% (0.45 mV)    t15 own check
+VDD          top    1%      0.68% (4.76 mV)    t30e sign-off
+VSS          top    1%      0.75% (5.27 mV)    t30e sign-off
+VDDA         top    1%      1.0023% (7.02 mV)  t30e sign-off
+VSSA         top    1%      0.72% (5.03 mV)    t30e sign-off
 ===========  =====  ======  =================  =================
 
-The top's VDD and VSS drops are over their share, worst inside the slices
-(pending row ``bf_top:ir``, Bananaquit-BF design review, case F8). The
-slice's own figure was computed with every one of its M6 straps fed
-ideally, not only those where the top connects.
+VDDA misses its limit on t30e, where the PLL's current runs from the
+straps under the pad along the PLL's M6 pin bars. The top now also has M8
+straps of both analog nets across the PLL. Added to a copy of t30e's
+database they give VDDA 0.47% and VSSA 0.36% in sign-off's ir (run t31),
+but no top built with them has an ir figure yet (pending row
+``bf_top:ir``). The slice's own figure was computed with every one of its
+M6 straps fed ideally, not only those where the top connects.
 
 10 Hand-off views
 =================

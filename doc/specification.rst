@@ -909,7 +909,7 @@ Clock insertion           595 ps from the PLL pin, split  own clock insertion
                           370 ps top and 225 ps slice     script, flat
 Static IR drop            2% per rail, 1% slice and 1%    sign-off (ir) at each
                           top                             level
-VDDA drop                 1% at 6 mA                      own script
+VDDA drop                 1% at 6 mA                      sign-off (ir)
 Symbol latency            18,900 cycles (26,000 with      testbench (workload),
                           three lanes)                    sign-off (goals)
 Subcarrier time           64 cycles (86 with three        testbench (workload),
@@ -1022,22 +1022,23 @@ The slice's tree reaches its flops at 198.4 ps at TT and 166.0 ps at FF
 11.3 Static drop
 ----------------
 
-The static drops with ideal supplies at the bump points are given in the
-following table against the limits of section 9.2.
+The static drops in sign-off's ir, with each rail fed at the block's pad
+points, are given in the following table against the limits of section
+9.2.
 
 ===========  ========  ======  =================  ==============
 Rail         Level     Limit   Measured           Run
 ===========  ========  ======  =================  ==============
 VDD, VSS     bf_slice  1%      0.69% (4.9 mV)     r11 sign-off
-VDD          bf_top    1%      2.25% (15.7 mV)    t15 sign-off
-VSS          bf_top    1%      3.06% (21.4 mV)    t15 sign-off
-VDDA         bf_top    1%      0.12% (0.84 mV)    t15 own
-VSSA         bf_top    1%      0.06% (0.45 mV)    t15 own
+VDD          bf_top    1%      0.68% (4.76 mV)    t30e sign-off
+VSS          bf_top    1%      0.75% (5.27 mV)    t30e sign-off
+VDDA         bf_top    1%      1.0023% (7.02 mV)  t30e sign-off
+VSSA         bf_top    1%      0.72% (5.03 mV)    t30e sign-off
 ===========  ========  ======  =================  ==============
 
 The slice's figure is the worse of its two rails, with every M6 strap fed
-ideally. The top's VDD and VSS drops stand under the pending row
-``bf_top:ir``.
+ideally. VDDA misses its limit on t30e and stands under the pending row
+``bf_top:ir`` until a top built with the PLL's M8 straps passes.
 
 11.4 Layout
 -----------

@@ -39,7 +39,7 @@ define check_log
 endef
 
 OWN_CHECKS := check-slvt-share check-utilization check-clock-insertion check-flat-timing \
-  check-vdda-drop check-pll-ring check-four-state-synth check-four-state-final check-scan-shift-slice \
+  check-pll-ring check-four-state-synth check-four-state-final check-scan-shift-slice \
   check-scan-shift-top check-handoff-views check-port-paths check-status-count
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
@@ -70,11 +70,6 @@ check-flat-timing:
 	  FUNC_SDC=constraints/bf_top.func.sdc SHIFT_SDC=constraints/bf_top.shift.sdc \
 	  MODES="func shift" CORNERS="SS FF" THREADS=$(CHECK_THREADS) LOG_DIR=$(CHECKS_WORK)/flat_timing \
 	  $(CHECK_STA) scripts/checks/flat_timing.tcl)
-
-# VDDA and VSSA within 1% of 0.7 V at 6 mA
-check-vdda-drop:
-	$(call check_log,vdda_drop,TOP_ODB=$(CHECK_TOP_ODB) PLL_CURRENT_MA=6 SUPPLY_V=0.7 DROP_MAX_PCT=1 \
-	  $(CHECK_OPENROAD) scripts/checks/vdda_drop.tcl)
 
 # The 10 um ring round the PLL free of cells, other nets' routes and
 # digital straps, each PLL pin net in its corridor
@@ -197,10 +192,6 @@ own-checks-faults:
 	  FUNC_SDC:bf_top.func.sdc SHIFT_SDC:bf_top.shift.sdc,\
 	  $(word 1,$(subst :, ,$(f)))=$(FAULTS_WORK)/slow_crossing/$(word 2,$(subst :, ,$(f)))) \
 	  THREADS=$(CHECK_THREADS) $(CHECK_STA) scripts/checks/flat_timing.tcl)
-	@FAULT_IN=$(FAULT_TOP_ODB) FAULT_OUT=$(FAULTS_WORK)/vdda_drop_one_via_column.odb \
-	  $(CHECK_OPENROAD) tests/faults/vdda_drop_one_via_column.tcl < /dev/null > /dev/null
-	$(call expect_fail,vdda_drop_one_via_column,TOP_ODB=$(FAULTS_WORK)/vdda_drop_one_via_column.odb \
-	  $(CHECK_OPENROAD) scripts/checks/vdda_drop.tcl)
 	@mkdir -p $(FAULTS_WORK) && sed 's/\["M9", 14.658, 25.0\]/["M9", 14.658, 26.0]/' signoff/bf_top.toml \
 	  > $(FAULTS_WORK)/power_sources_moved_point.toml
 	$(call expect_fail,power_sources_moved_point,$(MAKE) --no-print-directory top-power-sources-check \

@@ -77,12 +77,6 @@ Closed:
   `repair_timing -hold` (runs t23 to t29): t29's global routes read
   -36.7 ps of hold at FF after repair against t28's -97.9 ps with one
   buffer a round, in a stage of 8,357 s at four threads;
-- port skew: on t30e (sign-off's partial run) every core_clk port
-  register lies within 47 ps of their mean at SS, TT and FF (at most
-  29.5 ps; t26: 54 and 157 of 616 over), and on t29e at FF;
-- static drop of the digital supplies: on t30e VDD reads 0.68% and VSS
-  0.75% against 1% in sign-off's ir, with the grid's M5 pairs every
-  2.7 um (t26: 1.48% and 1.28%); VDDA stays open (below);
 - the top's trunk estimate follows the extraction in resistance and
   capacitance (review finding F1, `runs/t24_top_route.rst`): t23's
   extraction shows the trunk at 11.87 ohm/um whatever its width and one
@@ -116,21 +110,11 @@ Closed:
   of setup after repair with hold unchanged (runs t27 and t28), so it
   only reports them now (`TOP_BALANCE_GROUPS=0`); `make top-group-slack`
   lists each group's offsets and worst slacks;
-- drc on a routed top: sign-off's drc on t30e (the grid of commit
-  6366eb4) passes every rule that it judges on its 864 windows, the
-  first drc to end on a top; t26's M6.W.2 markers on the grid's via
-  stacks are gone (`runs/t30_top_route.rst`). The PLL's M8 straps
-  (above) came after it and keep the deck's M8.S.8 spacing by their
-  drawing, not yet by a drc run;
 - the top's detailed route leaves no marker: t26 ends with 0 after 18
   iterations, the M7 strips inside the slice edges having taken away
   t23's and t24's one marker, and the ECO's new detailed route on it
   (t26e) also ends with 0. The route stage is split in two
   (`make top-groute`, then the detailed route from its database);
-- lvs on the routed top: sign-off's lvs passes every item on t26
-  (`runs/t26_top_signoff.txt`), with t15's shorts among slice pins gone
-  since the true abstract (finding F7) and t24's short at slice 5's edge
-  gone with the M7 strips;
 - the lane ports' output hold passes in sign-off on t26 (t24: -33.6 ps),
   the hold mend delaying the ports at their drivers, and every crossing
   passes (12 of 12);
@@ -187,14 +171,26 @@ Open (each row in `signoff/pending`):
 - the forwarded clocks leave 55 to 87 ps after the port registers' mean
   (t29e, flat): the tree stage takes them from leaf nets that are
   already late and can only delay;
-- IR: with the M5 pairs every 2.7 um, t30e's VDD (0.68%) and VSS
-  (0.75%) pass (t26: 1.48% and 1.28%); VDDA reads 1.0023% against 1%
-  at the PLL, the current running along its 0.544 um M6 pin bars from
-  the M9 straps under the pad. The grid now draws M8 straps of both
-  analog nets across the PLL (commit 54bea05, `flow/top/pll_straps.tcl`);
-  with them added to a copy of t30e's final database, sign-off's ir
-  reads VDDA 0.472% and VSSA 0.356% (`runs/t31_top_route.rst`). No top
-  has been built and signed off with them yet;
+- IR: t30e is the last top through sign-off's ir, which feeds each
+  rail at the pad points of `signoff/bf_top.toml`, nine under each
+  pad. VDD (0.68%) and VSS (0.75%) pass with the grid's M5 pairs every
+  2.7 um (t26: 1.48% and 1.28%); VDDA reads 1.0023% (7.02 mV) against 1%
+  at the PLL and VSSA 0.718%, the current running from the pad along the
+  M9 straps and the PLL's 0.544 um M6 pin bars. The grid now draws M8
+  straps of both analog nets across the PLL (commit 54bea05,
+  `flow/top/pll_straps.tcl`); with them added to a copy of t30e's final
+  database, sign-off's ir reads VDDA 0.472% and VSSA 0.356%
+  (`runs/t31_top_route.rst`). t32e, the first top built with them, has
+  no ir figure. Sign-off's ir is the project's only check of the VDDA
+  drop;
+- lvs: no top since t26 has a verdict. t26 passed every item
+  (`runs/t26_top_signoff.txt`); t30e's run was stopped by the kernel for
+  want of memory at 24.2 GB, and the grid's via stacks, the PLL's M8
+  straps, the return lines placed by design and every ECO's new route
+  came after t26;
+- drc: sign-off's drc passed every rule that it judges on t30e's 864
+  windows (`runs/t30_top_route.rst`); the PLL's M8 straps and the return
+  lines came after it, and no later top has a drc run;
 - clock insertion (R6): the slice pins at 455.7 to 510.4 ps in t32e's
   final stage (548 to 600 ps extracted in t29e) against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
@@ -207,7 +203,9 @@ Open (each row in `signoff/pending`):
   flat;
 - the hand-off views in `views/bf_top/` and the integration notes'
   figures are those of t15 (run h01), and the release run and release
-  1.0 wait for a signed-off top.
+  1.0 wait for a signed-off top. t15's views still carry a combinational
+  arc from `lyr_tlast` to `lyr_tready`, which the RTL no longer has
+  since the readies leave flops (run m06).
 
 CI passed all eight steps on ea9aae1 in a clean clone with an empty
 HOME; the commits after it change the pending list, documents and
@@ -236,7 +234,7 @@ in the following table.
 | SLVT share | at most 35% at each level | slice 12.5%, top 7.4% of cells, routed | r11, t15 (`make check-slvt-share`) |
 | Clock insertion | 370 ps to slice pins, 225 ps in the slice, 595 ps flat | routed 455.7 to 510.4 ps to the slice pins, flops up to 766.1 ps (t32e, final stage); in the slice 290 ps (r17); routed flat 896.7 ps (t26 with r17's slice, `make check-clock-insertion`) | t32e, r17, t26 |
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
-| VDDA drop | 1% at 6 mA | 0.84 mV (0.12%) on the routed top's grid | t15 (`make check-vdda-drop`) |
+| VDDA drop | 1% at 6 mA | 1.0023% (7.02 mV) at the PLL, fed at the pad (sign-off's ir); 0.472% with the M8 straps added to a copy of t30e | t30e, t31 |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 and top M1-M7, each with 0 markers left by the router | r17, t26 |
 | Coverage | 90% of lines and branches | 99.45% lines, 96.69% branches | m11 |
 | Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30), 80% (16 of 20); slice passed in r17's sign-off run | m12, r17 sign-off |
@@ -271,7 +269,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make handoff-views` | copies the hand-off LEF, Liberty and SDC into `views/bf_top/`, where sign-off holds them equal to the ones built |
 | `make top-power-sources` | writes the bump sources of `signoff/bf_top.toml` from the top's power grid (`top-power-sources-check` compares) |
 | `make signoff` | both levels to GDS and the top's hand-off views, `signoff run` on each level, then the own checks |
-| `make own-checks` | the project's own checks (SLVT share, utilization, clock insertion, flat timing, VDDA drop, PLL ring, four-state and scan shift simulation, hand-off views, port paths, the status counters' proof) |
+| `make own-checks` | the project's own checks (SLVT share, utilization, clock insertion, flat timing, PLL ring, four-state and scan shift simulation, hand-off views, port paths, the status counters' proof) |
 | `make own-checks-faults` | each own check on its planted fault |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
 
