@@ -247,7 +247,7 @@ every figure that depends on them is an estimate.
 
 The test command, which CI runs on every landing (`.ci/run`), is
 
-    signoff run signoff/bf_top.toml --only lock,design,bench,mutants
+    signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants
 
 followed by the slice flow through placement with its checks, the
 floorplan check and `signoff run --early` on both levels. The installed
