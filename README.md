@@ -50,11 +50,13 @@ sign-off's partial run on it is in `runs/t31_top_route.rst`. Run t32
 adds the PLL's M8 straps and the return lines placed by design; its
 routed database (0 markers) reads the best extracted timing of the top
 so far; its ECO (run t32e, the flow of commit 8f536df) ended with
-0 markers and went through the final stage to GDS; sign-off's partial
-run and ir on it were started after these lists were written and are not
-in the repository. Run t33 is t32's placement with the tree
-stage of commit 455db9a, routed (`runs/t32_top_route.rst`). The testbench figures are from runs m11 and m12. CI (`.ci/run`
-in a clean clone with an empty HOME) is given below the lists.
+0 markers and went through the final stage to GDS, the last top to do
+so. Sign-off's partial run and ir on t32e, and t33's ECO, did not end
+with a kept result, so t32e has no sign-off figure. Run t33 is t32's
+placement with the tree stage of commit 455db9a, routed
+(`runs/t32_top_route.rst`). The testbench figures are from runs m11 and
+m12. CI (`.ci/run` in a clean clone with an empty HOME) is given below
+the lists.
 
 Closed:
 - the slice is signed off on the current flow: the whole sign-off run of
@@ -152,7 +154,7 @@ Open (each row in `signoff/pending`):
   t33 (t32's placement, the tree stage of commit 455db9a): global routes
   after repair setup -34.5 ps and FF hold -56.9 ps, the register tree
   31.5 ps after the core tree in shift mode (t32: 180.3 ps), then routed
-  with 0 markers; its ECO was started after t32e's. Each
+  with 0 markers. Each
   register group stays up to 68 ps off the slice flops' mean, reported
   only (findings F2, F3, F5);
 - electrical: 68 pins over the slew limit at SS on t31be (sign-off's
