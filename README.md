@@ -95,14 +95,14 @@ Closed:
   shift mode (design review F13); it now frees scan_en, and the ECO
   mends shift hold as well (below);
 - crossings: the stale entry for `scan_out` is gone (the chains end on
-  the core tree), and every crossing passes in t24's partial sign-off
-  run; the route stage buffers the clock mux selects, t23's worst slews;
+  the core tree), and every crossing passes in sign-off's partial runs on
+  t24 and t31be (12 of 12); the route stage buffers the clock mux
+  selects, t23's worst slews;
 - the slice's clock pin stands on its east face at mid-height and the
   top's global route converges with the new power grid, the true slice
   abstract and the PLL ring's corridors (runs r14, t22 to t24);
 - the true slice abstract (review finding F7): sign-off's lvs on t24
-  finds none of t15's shorts among slice pins (one other short stands,
-  see below); VDD's static drop at the top passes at 0.86% (t24);
+  and t26 finds none of t15's shorts among slice pins;
 - the clock balance follows the global routes (part of findings F2 and
   F5): the route stage balances shift mode's trees against the core
   tree again on the global routes, and the ECO once on the extraction
@@ -115,7 +115,8 @@ Closed:
 - the top's detailed route leaves no marker: t26 ends with 0 after 18
   iterations, the M7 strips inside the slice edges having taken away
   t23's and t24's one marker, and the ECO's new detailed route on it
-  (t26e) also ends with 0. The route stage is split in two
+  (t26e) also ends with 0, as do t32, its ECO t32e and t33. The route
+  stage is split in two
   (`make top-groute`, then the detailed route from its database);
 - the lane ports' output hold passes in sign-off on t26 (t24: -33.6 ps),
   the hold mend delaying the ports at their drivers, and every crossing
