@@ -329,7 +329,7 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/tree,flow/top/cts.tcl flow/top/clock_trun
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_SHIFT_SETTINGS),$(TOP_STAMPS)/tree))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/groute,flow/top/global_route.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_GROUTE_SETTINGS),$(TOP_STAMPS)/cts))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl flow/top/load.tcl flow/lib/kit.tcl,$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/groute))
-$(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/top/shift_ends.tcl $(TOP_SHIFT_SDC) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/lib/extract.tcl flow/lib/eco_route.tcl flow/top/shift_ends.tcl $(TOP_SHIFT_SDC) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/$(TOP_FINAL_FROM)))
 
 # ----------------------------------------------------------------------------

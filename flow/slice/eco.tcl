@@ -6,6 +6,7 @@ source flow/lib/kit.tcl
 source flow/lib/corners.tcl
 source flow/lib/checks.tcl
 source flow/slice/ports.tcl
+source flow/lib/eco_route.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -30,11 +31,21 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-proc extract_and_time {work name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The input is extracted in a session of its own, so that the wires kept
+# for the new detailed route stay whole (flow/lib/extract.tcl)
+proc extract_and_time {work name {stage ""}} {
   set spef $work/$name.spef
-  write_spef $spef
+  if {$stage ne ""} {
+    if {[catch {exec env STAGE_IN=$stage SPEF_OUT=$spef RCX_RULES=$::env(RCX_RULES) \
+                  openroad -threads [thread_count] -no_init -no_splash -exit flow/lib/extract.tcl \
+                  > $work/$name.extract.log 2>@1} message]} {
+      error "eco: extraction of $stage failed ($message), see $work/$name.extract.log"
+    }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
@@ -42,7 +53,7 @@ proc extract_and_time {work name} {
   read_flow_constraints $::env(SDC) $::env(SCAN_ENABLE_PORT)
 }
 
-extract_and_time $work eco_in
+extract_and_time $work eco_in $::env(STAGE_IN)
 summary $report [timing_summary eco_in $corners]
 tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
 summary $report "eco_in   slew and capacitance violators:\n$violators"
@@ -505,27 +516,33 @@ if {[check_supply_pins] + [check_supply_grid] > 0} {
 
 global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 
-# The detailed router takes the guides of every net and does not keep the
-# old wires: with them in place its first pass read 847,000 violations on
-# this slice. Every signal wire goes, and the guides of the last global
-# route lead the new one.
+# ECO_CLEAR_ALL=1: every signal wire goes, and the guides of the last
+# global route lead the new one. Otherwise only the nets of changed cells
+# and the wires over those cells go. The router does not take up kept
+# wires, and a routed database read again shows markers that its route
+# stage did not report (run r18k: 173 left, 0 with every wire cleared).
 set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+if {$::env(ECO_CLEAR_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
+} else {
+  set cleared [clear_wires_over $block $changed 0.2 {M1 M2 M3}]
 }
-summary $report "eco      $cleared signal wires cleared for the detailed route"
+summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL))"
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
+set retries [eco_detailed_route $block 3 \
   -output_drc $work/eco_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITER) \
-  -verbose 1
+  -verbose 1]
+summary $report "eco      detailed route run again $retries times for pins without access"
 
 # The routed database is written before the extraction below, which drops
 # the router's patches from every wire, and becomes the stage's output once

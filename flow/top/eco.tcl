@@ -7,7 +7,8 @@
 # FF whose setup at SS covers it, legalisation of the new and changed cells
 # alone, and a new detailed route. ECO_CLEAR_ALL=1 clears every signal wire
 # and routes again from the global route's guides, as the slice's ECO does;
-# 0 clears only the nets of changed cells and keeps the other wires.
+# 0 clears only the nets of changed cells and the wires over them, and
+# keeps the other wires.
 
 source flow/top/load.tcl
 source flow/lib/corners.tcl
@@ -15,6 +16,7 @@ source flow/lib/checks.tcl
 source flow/lib/clock_tree.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/clock_balance.tcl
+source flow/lib/eco_route.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -43,12 +45,22 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-proc extract_and_time {work name} {
+# The input is extracted in a session of its own, so that the wires kept
+# for the new detailed route stay whole (flow/lib/extract.tcl)
+proc extract_and_time {work name {stage ""}} {
   set_top_rc
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $work/$name.spef
-  write_spef $spef
+  if {$stage ne ""} {
+    if {[catch {exec env STAGE_IN=$stage SPEF_OUT=$spef RCX_RULES=$::env(RCX_RULES) \
+                  openroad -threads [thread_count] -no_init -no_splash -exit flow/lib/extract.tcl \
+                  > $work/$name.extract.log 2>@1} message]} {
+      error "eco: extraction of $stage failed ($message), see $work/$name.extract.log"
+    }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
@@ -56,7 +68,7 @@ proc extract_and_time {work name} {
   read_flow_constraints $::env(SDC) $::env(SCAN_ENABLE_PORT)
 }
 
-extract_and_time $work eco_in
+extract_and_time $work eco_in $::env(STAGE_IN)
 summary $report [timing_summary eco_in $corners]
 tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -violators}
 summary $report "eco_in   slew and capacitance violators:\n$violators"
@@ -765,18 +777,13 @@ if {[check_supply_pins] + [check_supply_grid] > 0} {
 
 global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
 
-# On the slice, the detailed router's first pass read 847,000 violations
-# with the old wires in place, so there every signal wire goes and the
-# guides of the last global route lead the new one (ECO_CLEAR_ALL=1).
-# Every signal and clock wire goes. Run t32's first ECO kept the clock
-# nets' wires (run t31be's sign-off had read FF hold at -34.2 ps against
-# -15.5 ps on the ECO's input, on paths that no ECO cell touched, after
-# the new route of every wire): the detailed route then stopped with 96
-# clock nets broken, all kept ones (DRT-0206, checkConnectivity). The extraction at
-# the ECO's start drops the router's patches from every wire (see the
-# detailed route below), so a kept wire is no longer whole, the likely
-# cause. Keeping the trees needs the input extraction in a session of its
-# own.
+# ECO_CLEAR_ALL=1: every signal and clock wire goes, and the guides of the
+# last global route lead the new one. The extraction drops the router's
+# patches from every wire it reads (a slice's DEF kept 306 of 77,720
+# patch rectangles after it), which is why run t32's first ECO, keeping
+# the clock nets' wires after an extraction in the same session, stopped
+# with 96 clock nets broken (DRT-0206). The input extraction now runs in a
+# session of its own (flow/lib/extract.tcl), so kept wires stay whole.
 set cleared 0
 if {$::env(ECO_CLEAR_ALL)} {
   foreach net [$block getNets] {
@@ -785,6 +792,8 @@ if {$::env(ECO_CLEAR_ALL)} {
       incr cleared
     }
   }
+} else {
+  set cleared [clear_wires_over $block $changed 0.2 {M1 M2 M3}]
 }
 summary $report "eco      $cleared further signal wires cleared for the detailed route (ECO_CLEAR_ALL $::env(ECO_CLEAR_ALL))"
 
@@ -792,11 +801,12 @@ summary $report "eco      $cleared further signal wires cleared for the detailed
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
+set retries [eco_detailed_route $block 3 \
   -output_drc $work/eco_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITER) \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1]
+summary $report "eco      detailed route run again $retries times for pins without access"
 
 # The routed database is written before the extraction below, which drops
 # the router's patches from every wire, and becomes the stage's output once
