@@ -81,6 +81,8 @@ t32     top      detailed route    -22.4     -0.36       -26.0        0         
 t33     top      global route      -34.5     -1.32       -56.9        0         --       8,809
 t32e    top      ECO route         -57.7     -1.09       -15.8        --        0        9,528
 t32e    top      GDS               -68.2     -2.93       -10.9        --        0        9,528
+r18     slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
+r18k    slice    ECO, stopped      --        --          --           --        173      --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -248,3 +250,9 @@ hold column is the worst of all corners and modes). The second t32 row
 is the first extraction of t32's routed database (the ECO's input), and
 t33 is t32's placement with the tree stage of commit 455db9a, to the
 global route (``runs/t32_top_route.rst``).
+
+Run r18 builds the slice anew on the flow of commit 86cba9f in an empty
+build folder and repeats r17's figures; its columns are the final stage's.
+Run r18k is the ECO on r18's routed database with the untouched wires
+kept, which stopped on 173 markers that the router left on kept wires
+(``runs/r18_slice_eco_wires.rst``).

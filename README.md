@@ -37,7 +37,9 @@ unchanged.
 Every figure below comes from the run named beside it (records in
 `runs/`). The slice's figures are from run r17 and its whole sign-off
 run, built by the flow of commit 6857ffa (its stages up to the route
-stage are r15's, whose flow for them is unchanged since e1a3ce1). Run
+stage are r15's, whose flow for them is unchanged since e1a3ce1); run
+r18 builds the slice anew on the flow of commit 86cba9f and repeats
+r17's stage figures (`runs/r18_slice_eco_wires.rst`). Run
 t30 builds the top anew from the floorplan with the grid of commit
 6366eb4, and t30e takes it through the ECO of commit 28f9e3f; it is the
 last top through sign-off's partial run, drc and ir
@@ -149,9 +151,14 @@ Open (each row in `signoff/pending`):
   stage, with the slice pins at 455.7 to 510.4 ps and the flops at 658.1
   to 766.1 ps (t31be: 525.5 to 547.9 and 675.9 to 837.7 ps). The ECO worsens setup after its edits (t31be: -149.7 to
   -171.7 ps, t32e: -22.4 to -57.7 ps): it times its edits on its input
-  extraction and then routes every wire anew, the clock nets' too (keeping the clock
-  nets' wires broke 96 of them in the detailed route, since the ECO's
-  input extraction drops the router's patches; commit 9d5638b). Run
+  extraction and then routes every wire anew, the clock nets' too. The
+  extraction drops the router's patches from the wires it reads (run
+  r18), so the ECO now extracts its input in a session of its own
+  (commit 118ae79); an ECO that keeps the untouched wires on r18's slice
+  (run r18k, `ECO_CLEAR_ALL=0`) still stopped on 173 markers that the
+  router leaves on kept wires, and a routed database read again shows
+  456 markers to the router's own check where its route stage reported
+  0 (`runs/r18_slice_eco_wires.rst`). Run
   t33 (t32's placement, the tree stage of commit 455db9a): global routes
   after repair setup -34.5 ps and FF hold -56.9 ps, the register tree
   31.5 ps after the core tree in shift mode (t32: 180.3 ps), then routed
