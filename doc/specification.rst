@@ -944,15 +944,19 @@ Logic, layout and decks   sign-off's bars                 sign-off (equiv,
 11 Measured figures
 ===================
 
-The figures of this section are the latest measured, not those of a
-release. They come from the slice of run r11, the top of run t15 with the
-slices of r11, and the project's own checks on those layouts. The block is
-not signed off, and the release run's figures will replace these. Each
-figure names its run: "r11 sign-off" and "t15 sign-off" are the whole
-sign-off runs on those layouts, "t15 final" is the top's final stage on
-its own extraction (and "r11 final" the slice's), "t15 tree stage" the
-top's clock tree stage, and "t15 own" the project's own checks on t15 with
-the slices of r11. Figures that rest on an SRAM or PLL view are
+The figures of this section are not those of a release. They come from
+the slice of run r11, the top of run t15 with the slices of r11, and the
+project's own checks on those layouts, except where a later top is named
+(static drop, routing, DRC and LVS). The later runs, among them the
+slice's r17, whose whole sign-off run passes, and the tops up to t32e,
+are given in the README and the run records. The block is not signed off,
+and the release run's figures will replace these. Each figure names its
+run: "r11 sign-off" and "t15 sign-off" are the whole sign-off runs on
+those layouts, "t26 sign-off" and "t30e sign-off" partial ones, "t15
+final" is the top's final stage on its own extraction (and "r11 final"
+the slice's), "t32e ECO" the ECO stage's route, "t15 tree stage" the
+top's clock tree stage, and "t15 own" the project's own checks on t15
+with the slices of r11. Figures that rest on an SRAM or PLL view are
 estimates (sections 5.2 and 5.3).
 
 11.1 Timing
@@ -1060,18 +1064,19 @@ Die area               bf_slice  at most         35,903 um2              r11 sig
 Die area               bf_top    at most         427,102 um2             t15 final
                                  432,000 um2     (828.2 x 515.7 um)
 Routing layers         bf_slice  M1 to M6        M1 to M6, 0 markers     r11 sign-off
-Routing layers         bf_top    M1 to M7        M1 to M7, 0 markers     t15 final
+Routing layers         bf_top    M1 to M7        M1 to M7, 0 markers     t32e ECO
 DRC                    bf_slice  sign-off's bar  pass                    r11 sign-off
-DRC                    bf_top    sign-off's bar  not finished            t15 sign-off
+DRC                    bf_top    sign-off's bar  pass, 864 windows       t30e sign-off
 LVS                    bf_slice  sign-off's bar  pass                    r11 sign-off
-LVS                    bf_top    sign-off's bar  2 shorts                t15 sign-off
+LVS                    bf_top    sign-off's bar  pass                    t26 sign-off
 =====================  ========  ==============  ======================  ==============
 
 The top's die area is that of its layout, and sign-off had not judged it
 against the goal when run t15's record was taken. The slice's DRC ran on
-76 of its 378 windows. The top's router rules and DRC have no sign-off
-result on this layout, and its LVS shorts stand under the pending row
-``bf_top:lvs``.
+76 of its 378 windows. The top's DRC and LVS results are of older tops:
+no top after t30e has a DRC run and none after t26 an LVS verdict (t30e's
+stopped for memory), so both stand under the pending rows ``bf_top:drc``
+and ``bf_top:lvs``.
 
 11.5 Cells
 ----------
