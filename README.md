@@ -217,8 +217,9 @@ Open (each row in `signoff/pending`):
   arc from `lyr_tlast` to `lyr_tready`, which the RTL no longer has
   since the readies leave flops (run m06).
 
-CI passed all eight steps on ea9aae1 in a clean clone with an empty
-HOME; the commits after it change the pending list, documents and
+CI passed all eight steps on 118ae79 in a clean clone with an empty
+HOME, its first step now with coverage (598 s for lock, design, bench,
+coverage and mutants); the commits after it change documents and
 records only.
 
 ## Targets and measured results
