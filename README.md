@@ -182,8 +182,8 @@ Open (each row in `signoff/pending`):
   (t29e, flat): the tree stage takes them from leaf nets that are
   already late and can only delay;
 - IR: t30e is the last top through sign-off's ir, which feeds each
-  rail at the pad points of `signoff/bf_top.toml`, nine under each
-  pad. VDD (0.68%) and VSS (0.75%) pass with the grid's M5 pairs every
+  rail at the pad points of `signoff/bf_top.toml`, three on each M9
+  strap under a pad. VDD (0.68%) and VSS (0.75%) pass with the grid's M5 pairs every
   2.7 um (t26: 1.48% and 1.28%); VDDA reads 1.0023% (7.02 mV) against 1%
   at the PLL and VSSA 0.718%, the current running from the pad along the
   M9 straps and the PLL's 0.544 um M6 pin bars. The grid now draws M8
