@@ -274,9 +274,16 @@ therefore low in the cycle after each transfer and rises in the next cycle
 only if the beat then waiting at the pin has ``tlast`` low: each beat of
 the next symbol takes at least two cycles, and its ``tlast`` beat waits at
 the pin until the previous symbol has been computed. At other times the
-layer stream takes one beat a cycle, except that slices 2 and 6 take at
-most eight grid words (16 beats) in 17 cycles and slices 3 and 7 in 19
-cycles, and ``lyr_tready`` is low in the cycle after each ``tlast`` beat.
+layer stream takes one beat a cycle, except that ``lyr_tready`` is low
+from each ``tlast`` transfer until that beat has left the input register,
+and while beats wait there for grid credits. Beats pass the two-beat
+input register one a cycle, each at the earliest in the cycle after it
+arrived, and ``lyr_tready`` is low while the register holds two beats.
+The second beat of each grid word (beat 1, 3 or 5 of a PRB) leaves only
+while the word's slice has one of its eight grid credits, and spends it.
+A credit can be spent again 17 cycles later for slices 2 and 6 and 19
+cycles later for slices 3 and 7, and those of the other slices are
+always back in time.
 
 5.2 Dropped slots and discarded sets
 ------------------------------------
@@ -403,10 +410,10 @@ Core status (STATUS bits 1 to 3, SLOT_STATUS, PASS_STATUS and the applied
 gains) is copied into ``cfg_clk`` registers continuously, so a read never
 waits for the core clock. After a core reset these registers read 0.
 After ``cfg_rst_n`` they also read 0, and STATUS bits 0 and 1 read 0 and 1,
-until the mirror refills, within 12 ``cfg_clk`` cycles of ``cfg_rst_n``
-rising. PASS_STATUS is written when a set's passes end, and not when a
-discard stops them. A pass is counted from the cycle its energy streams
-are started to the cycle its gains are updated.
+until they refill, each field on its own, within 12 ``cfg_clk`` cycles of
+``cfg_rst_n`` rising. PASS_STATUS is written when a set's passes end, and
+not when a discard stops them. A pass is counted from the cycle its
+energy streams are started to the cycle its gains are updated.
 
 A write that changes PLL_DIV or PLL_CTRL reaches the PLL within eight
 ``ref_clk`` cycles. The PLL then relocks, and the core is held in reset

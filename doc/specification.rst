@@ -758,8 +758,10 @@ stream's full rate of half a grid word a cycle. In the RTL the round trip
 is 17 cycles to the slices of column 2 and 19 to those of column 3 (4
 scatter stages, 4 or 5 bus stages out, 4 in the slice, 4 or 5 back and
 the credit count), so the 8 credits carry 8/19 = 0.42 words a cycle to
-column 3. A burst of more than 16 beats to one slice of columns 2 and 3
-therefore waits for credits (Bananaquit-BF interface, section 5.1).
+column 3. With the two beats of the layer stream's input register, a
+burst to one slice of columns 2 and 3 waits for credits from its 20th beat
+on, one cycle in 17 to column 2 and three in 19 to column 3
+(Bananaquit-BF interface, section 5.1).
 Columns 0 and 1, at 12 and 14 cycles, do not wait. The weight bus, whose
 round trip lacks the scatter's stages, runs below one weight a cycle to
 the far columns, which is harmless because a set has a whole slot to
