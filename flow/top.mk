@@ -223,9 +223,7 @@ TOP_SPINE_BUFFER     := BUFx8_ASAP7_75t_SL
 
 # ECO on the routed top (make top-eco), as the slice's: hold buffers where
 # FF hold is under 5 ps and SS setup keeps 20 ps, slew drivers sized up
-# against 300 ps, then a new detailed route. The final stage reads the
-# database of TOP_FINAL_FROM: eco, or route where the routed top needs no
-# ECO.
+# against 300 ps, then a new detailed route.
 TOP_ECO_HOLD_MARGIN_PS := 5
 TOP_ECO_HOLD_BUFFER    := BUFx2_ASAP7_75t_SL
 TOP_ECO_MEND_SETUP_PS  := 20
@@ -259,7 +257,22 @@ TOP_CLOCK_LEAF_CLUSTER_UM := 20
 TOP_CLOCK_LEAF_BUFFER     := BUFx4f_ASAP7_75t_SL
 TOP_PORT_BALANCE_MIN_PS := 10
 TOP_PORT_STAGE_MAX     := 8
-TOP_FINAL_FROM         ?= eco
+# Flavour swaps on the ECO's routed database (make top-vt, flow/top/vt.tcl):
+# cells on setup paths under TOP_VT_SETUP_TARGET_PS at SS go one flavour
+# faster where FF hold at their output keeps TOP_VT_HOLD_GUARD_PS, cells on
+# hold paths under TOP_VT_HOLD_TARGET_PS at FF one slower where SS setup
+# keeps TOP_VT_SETUP_GUARD_PS; SL cells stay under TOP_VT_SLVT_MAX_PCT of
+# the top's cells (the specification allows 35%)
+TOP_VT_SETUP_TARGET_PS := 10
+TOP_VT_HOLD_TARGET_PS  := 5
+TOP_VT_HOLD_GUARD_PS   := 10
+TOP_VT_SETUP_GUARD_PS  := 20
+TOP_VT_ROUNDS          := 4
+TOP_VT_PATH_COUNT      := 5000
+TOP_VT_SLVT_MAX_PCT    := 30
+# The final stage reads the database of TOP_FINAL_FROM: vt, eco, or route
+# where the routed top needs no ECO
+TOP_FINAL_FROM         ?= vt
 
 TOP_ENV = THREADS=$(TOP_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   SRAM_LEFS="$(SRAM_LEFS)" SS_LIBS="$(SS_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
@@ -318,6 +331,8 @@ TOP_ROUTE_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_DRT_END_I
 TOP_ECO_SETTINGS   := TOP_ECO_CLOCK_SLEW_PS TOP_ECO_SHIFT_HOLD TOP_ECO_SHIFT_CHAIN_MAX TOP_SHIFT_SDC TOP_GRT_HOLD_STEP_PS TOP_GRT_HOLD_CHAIN_MAX TOP_MIN_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENTS TOP_DRT_END_ITER \
   TOP_ECO_HOLD_MARGIN_PS TOP_ECO_HOLD_BUFFER TOP_ECO_MEND_SETUP_PS TOP_ECO_SLEW_TARGET_PS TOP_ECO_BRANCH_UM TOP_ECO_DRIVER_SETUP_PS TOP_ECO_DRIVER_BUFFER \
   TOP_ECO_CLEAR_ALL TOP_ECO_BALANCE TOP_CLOCK_LEAF_SPAN_UM TOP_CLOCK_LEAF_CLUSTER_UM TOP_CLOCK_LEAF_BUFFER TOP_ECO_PORT_BALANCE TOP_PORT_BALANCE_MIN_PS TOP_PORT_STAGE_MAX TOP_BALANCE_GROUPS TOP_TRUNK_DELAY_BUFFER TOP_TRUNK_DELAY_PITCH_UM TOP_SHIFT_TREE_MUXES TOP_SHIFT_DELAY_BUFFER TOP_SHIFT_DELAY_MAX RCX_RULES
+TOP_VT_SETTINGS    := TOP_VT_SETUP_TARGET_PS TOP_VT_HOLD_TARGET_PS TOP_VT_HOLD_GUARD_PS TOP_VT_SETUP_GUARD_PS \
+  TOP_VT_ROUNDS TOP_VT_PATH_COUNT TOP_VT_SLVT_MAX_PCT RCX_RULES DONT_USE
 TOP_FINAL_SETTINGS := FILL_CELLS CELL_GDS RCX_RULES TOP_SLICE_BUDGET_PS TOP_FINAL_FROM
 TOP_FF_MACRO_LIBS  := $(SLICE_VIEWS)/bf_slice_ff.lib $(PLL_VIEWS)/fracn_pll_ff.lib
 TOP_BACKEND_FILES  := flow/top/load.tcl flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/checks.tcl \
@@ -330,6 +345,7 @@ $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/shift_hold.tcl $(TOP_SHIFT_S
 $(eval $(call stamp_rule,$(TOP_STAMPS)/groute,flow/top/global_route.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_GROUTE_SETTINGS),$(TOP_STAMPS)/cts))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl flow/top/load.tcl flow/lib/kit.tcl,$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/groute))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/lib/extract.tcl flow/lib/eco_route.tcl flow/top/shift_ends.tcl $(TOP_SHIFT_SDC) flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_ECO_SETTINGS),$(TOP_STAMPS)/route))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/vt,flow/top/vt.tcl flow/lib/vt_swap.tcl flow/lib/extract.tcl $(TOP_BACKEND_FILES),$(TOP_VT_SETTINGS),$(TOP_STAMPS)/eco))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/final,flow/top/final.tcl $(TOP_BACKEND_FILES) $(TOP_SLICE_GDS) flow/scripts/layout_image.py,$(TOP_FINAL_SETTINGS),$(TOP_STAMPS)/$(TOP_FINAL_FROM)))
 
 # ----------------------------------------------------------------------------
@@ -480,6 +496,16 @@ $(TOP_OUT)/eco.odb: $(TOP_STAMPS)/eco | $(TOP_OUT)/route.odb
 	  $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_BACKEND)) flow/top/eco.tcl)
 	@grep -E "^eco" $(TOP_REPORTS)/eco.rpt
 
+# Flavour swaps only: no cell moves and no wire changes
+$(TOP_OUT)/vt.odb: $(TOP_STAMPS)/vt | $(TOP_OUT)/eco.odb
+	$(call top_run,$(TOP_LOGS)/11_vt.log,STAGE_IN=$(TOP_OUT)/eco.odb STAGE_OUT=$@ \
+	  REPORT=$(TOP_REPORTS)/vt.rpt ROUTE_WORK=$(TOP_WORK)/vt RCX_RULES=$(RCX_RULES) \
+	  VT_SETUP_TARGET_PS=$(TOP_VT_SETUP_TARGET_PS) VT_HOLD_TARGET_PS=$(TOP_VT_HOLD_TARGET_PS) \
+	  VT_HOLD_GUARD_PS=$(TOP_VT_HOLD_GUARD_PS) VT_SETUP_GUARD_PS=$(TOP_VT_SETUP_GUARD_PS) \
+	  VT_ROUNDS=$(TOP_VT_ROUNDS) VT_PATH_COUNT=$(TOP_VT_PATH_COUNT) VT_SLVT_MAX_PCT=$(TOP_VT_SLVT_MAX_PCT) \
+	  $(TOP_BACKEND) flow/top/vt.tcl)
+	@grep -E "^vt" $(TOP_REPORTS)/vt.rpt
+
 # The slices' GDS is merged by cell name. The fakeram macros and the PLL
 # have no layout, so they are allowed to stay empty.
 TOP_LYT := $(TOP_WORK)/klayout/bf_top.lyt
@@ -588,7 +614,7 @@ top-power-sources-check:
 # ----------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-congestion top-image top-clean-stamps
-.PHONY: top-scan top-cts top-groute top-group-slack top-route top-eco top-final
+.PHONY: top-scan top-cts top-groute top-group-slack top-route top-eco top-vt top-final
 .PHONY: top-power-sources top-power-sources-check
 
 top-scan: $(TOP_OUT)/scan.odb
@@ -597,6 +623,7 @@ top-groute: $(TOP_OUT)/groute.odb
 top-group-slack: $(TOP_REPORTS)/group_slack.txt
 top-route: $(TOP_OUT)/route.odb
 top-eco: $(TOP_OUT)/eco.odb
+top-vt: $(TOP_OUT)/vt.odb
 top-final: $(TOP_OUT)/final.odb
 
 top-synth: $(TOP_OUT)/synth.v

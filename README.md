@@ -274,7 +274,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make top-place` | top synthesis, floorplan, placement, in `build/bf_top/` |
 | `make top-scan top-cts top-route top-final` | top scan chains, clock tree (`TOP_TREE=trunk`, the default, or `stock`), routing on M1 to M7, ECO, GDS with the slices merged |
 | `make slice-groute`, `make top-groute` | the slice's or the top's global route and its repair (on the top also the clock balance), before the long detailed route, which starts from its database |
-| `make top-eco` | hold and slew ECO on the routed top, with a new detailed route; the top's final stage reads its database (`TOP_FINAL_FROM=route` skips it) |
+| `make top-eco` | hold and slew ECO on the routed top, with a new detailed route (`TOP_FINAL_FROM=route` skips it and the flavour swaps) |
+| `make top-vt` | flavour swaps (R, L, SL) on the ECO's routed database for the setup paths left at SS and the hold paths at FF, no cell moved and no wire changed; the top's final stage reads its database (`TOP_FINAL_FROM=eco` skips it) |
 | `make slice-eco` | hold and slew ECO on the routed slice, with a new detailed route; the final stage reads its database (`SLICE_FINAL_FROM=route` skips it) |
 | `make handoff` | hand-off views of the top (LEF, Liberty at SS, TT and FF, SDC of each mode, netlist, SPEF, GDS) with their checksums, in `build/handoff/` |
 | `make handoff-views` | copies the hand-off LEF, Liberty and SDC into `views/bf_top/`, where sign-off holds them equal to the ones built |
