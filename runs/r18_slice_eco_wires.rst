@@ -103,3 +103,17 @@ needs the markers of the database read again cleared first, for example
 the nets of ``drt::check_drc``'s markers destroyed at the ECO's start. That
 was not tried. Both levels keep ``ECO_CLEAR_ALL=1``, under which r18's ECO
 ended with 0 markers.
+
+Run r18e
+========
+
+r18's ECO, final stage and views again on the flow of commit a5629e4,
+whose ECO extracts its input in a session of its own
+(``flow/lib/extract.tcl``) and keeps ``ECO_CLEAR_ALL=1``; ``make
+slice-final slice-views THREADS=6`` from r18's routed database in a copy
+of its build folder, 80.7 minutes. The ECO's report equals r18's line for
+line (one line worded anew: 50,796 signal wires cleared), and the final
+DEF, the netlist, the abstract LEF and the three Liberty views are equal
+to r18's byte for byte (``cmp``), so the top's inputs from the slice are
+unchanged. The GDS and the databases differ in their bytes; they were
+not compared further.

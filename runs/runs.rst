@@ -83,6 +83,7 @@ t32e    top      ECO route         -57.7     -1.09       -15.8        --        
 t32e    top      GDS               -68.2     -2.93       -10.9        --        0        9,528
 r18     slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
 r18k    slice    ECO, stopped      --        --          --           --        173      --
+r18e    slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -254,5 +255,6 @@ global route (``runs/t32_top_route.rst``).
 Run r18 builds the slice anew on the flow of commit 86cba9f in an empty
 build folder and repeats r17's figures; its columns are the final stage's.
 Run r18k is the ECO on r18's routed database with the untouched wires
-kept, which stopped on 173 markers that the router left on kept wires
-(``runs/r18_slice_eco_wires.rst``).
+kept, which stopped on 173 markers that the router left on kept wires;
+run r18e is r18's ECO again on the flow of commit a5629e4, with views
+equal to r18's byte for byte (``runs/r18_slice_eco_wires.rst``).
