@@ -42,7 +42,7 @@ OWN_CHECKS := check-slvt-share check-utilization check-clock-insertion check-fla
   check-pll-ring check-four-state-synth check-four-state-final check-scan-shift-slice \
   check-scan-shift-top check-handoff-views check-port-paths check-status-count
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults check-budget-gate budget-gate-faults $(OWN_CHECKS)
 
 # SLVT at most 35% of the standard cells at each level
 check-slvt-share:
@@ -147,6 +147,13 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# The tree stage's verdict on the slice pins' insertion budget, under the
+# settings that make signoff builds with: a miss is listed and the build
+# goes on. Its fault is the stage set to stop there.
+check-budget-gate:
+	$(call check_log,budget_gate,CTS_BUDGET_STOP=$(TOP_CTS_BUDGET_STOP) \
+	  $(CHECK_OPENROAD) scripts/checks/budget_gate.tcl)
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
@@ -168,6 +175,9 @@ fi
 endef
 
 FAULT_TOP_ODB ?= $(BUILD)/bf_top/floorplan.odb
+
+budget-gate-faults:
+	$(call expect_fail,budget_gate_stop,$(MAKE) --no-print-directory check-budget-gate TOP_CTS_BUDGET_STOP=1)
 
 # The hand-off check on a model with lane7_tdata one bit narrow (TT), and
 # on one with the setup of lyr_tdata[0] 20 ps larger (SS)

@@ -147,9 +147,10 @@ TOP_SHIFT_TREE_MUXES   := u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux u_ref_clo
 TOP_SHIFT_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 TOP_SHIFT_DELAY_MAX    := 80
 
-# The tree stage stops when the slice pins miss their budget. A trial that
-# must go on to global routing to measure the tree sets this to 0.
-TOP_CTS_BUDGET_STOP  ?= 1
+# A tree that misses the slice pins' insertion budget is a MISS line in the
+# tree stage's report, and the build goes on to GDS and sign-off. 1 stops
+# the stage there instead, for a trial of the tree alone.
+TOP_CTS_BUDGET_STOP  ?= 0
 TOP_SETUP_MARGIN_PS  := 5
 TOP_HOLD_MARGIN_PS   := 15
 
@@ -340,7 +341,7 @@ TOP_BACKEND_FILES  := flow/top/load.tcl flow/lib/kit.tcl flow/lib/corners.tcl fl
 TOP_SLICE_GDS      := $(BUILD)/bf_slice/final.gds
 
 $(eval $(call stamp_rule,$(TOP_STAMPS)/scan,flow/slice/scan_stitch.tcl $(TOP_BACKEND_FILES),$(TOP_SCAN_SETTINGS),$(TOP_STAMPS)/place))
-$(eval $(call stamp_rule,$(TOP_STAMPS)/tree,flow/top/cts.tcl flow/top/clock_trunk.tcl $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/tree,flow/top/cts.tcl flow/top/clock_trunk.tcl flow/lib/budget_gate.tcl $(TOP_BACKEND_FILES),$(TOP_CTS_SETTINGS),$(TOP_STAMPS)/scan))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/cts,flow/top/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_BACKEND_FILES),$(TOP_SHIFT_SETTINGS),$(TOP_STAMPS)/tree))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/groute,flow/top/global_route.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl $(TOP_BACKEND_FILES),$(TOP_GROUTE_SETTINGS),$(TOP_STAMPS)/cts))
 $(eval $(call stamp_rule,$(TOP_STAMPS)/route,flow/top/route.tcl flow/top/load.tcl flow/lib/kit.tcl,$(TOP_ROUTE_SETTINGS),$(TOP_STAMPS)/groute))

@@ -6,6 +6,7 @@ source flow/top/load.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/checks.tcl
+source flow/lib/budget_gate.tcl
 
 set corners {SS FF}
 load_corner_stage $::env(STAGE_IN) $corners
@@ -283,16 +284,22 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-puts [exec grep -E "^(tree|cts|block) " $report]
-
-# Insertion budget
+# Insertion budget. A miss goes into the report and the stage goes on,
+# since the own check on the routed top judges the same budget; a trial
+# may stop here instead (CTS_BUDGET_STOP 1).
 set insertion [block_insertion_lines cts core_clk $::env(SLICE_BUDGET_PS)]
-if {[regexp -line {^cts\s+insertion at \d+ block pins.*FAIL$} $insertion]} {
+if {[catch {insertion_budget_gate cts $insertion $::env(CTS_BUDGET_STOP)} miss]} {
   if {$::env(CTS_BUDGET_STOP)} {
     write_stage [file rootname $::env(STAGE_OUT)]_over_budget.odb
-    error "cts: slice pins over the $::env(SLICE_BUDGET_PS) ps insertion budget"
   }
-  puts "cts: WARNING slice pins over the $::env(SLICE_BUDGET_PS) ps insertion budget (CTS_BUDGET_STOP 0)"
+  error "cts: $miss"
 }
+if {$miss ne ""} {
+  set out [open $report a]
+  puts $out $miss
+  close $out
+}
+
+puts [exec grep -E "^(tree|cts|block) " $report]
 
 write_stage $::env(STAGE_OUT)

@@ -260,8 +260,9 @@ The test command, which CI runs on every landing (`.ci/run`), is
 
     signoff run signoff/bf_top.toml --only lock,design,bench,coverage,mutants
 
-followed by the slice flow through placement with its checks, the
-floorplan check and `signoff run --early` on both levels. The installed
+followed by the tree stage's budget gate check and its fault, the slice
+flow through placement with its checks, the floorplan check and
+`signoff run --early` on both levels. The installed
 `signoff` command is the project's sign-off tool and is needed for these
 runs; so are Yosys (with `read_slang`), OpenROAD, Verilator and the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
@@ -280,7 +281,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make handoff` | hand-off views of the top (LEF, Liberty at SS, TT and FF, SDC of each mode, netlist, SPEF, GDS) with their checksums, in `build/handoff/` |
 | `make handoff-views` | copies the hand-off LEF, Liberty and SDC into `views/bf_top/`, where sign-off holds them equal to the ones built |
 | `make top-power-sources` | writes the bump sources of `signoff/bf_top.toml` from the top's power grid (`top-power-sources-check` compares) |
-| `make signoff` | both levels to GDS and the top's hand-off views, `signoff run` on each level, then the own checks |
+| `make signoff` | both levels to GDS and the top's hand-off views, `signoff run` on each level, the own checks, then the stages' MISS lines |
+| `make check-budget-gate` | the tree stage's verdict on a missed insertion budget, under the settings that `make signoff` builds with (`budget-gate-faults`: the same with the stop set) |
 | `make own-checks` | the project's own checks (SLVT share, utilization, clock insertion, flat timing, PLL ring, four-state and scan shift simulation, hand-off views, port paths, the status counters' proof) |
 | `make own-checks-faults` | each own check on its planted fault |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases/` |
@@ -292,10 +294,15 @@ another folder (`TOP_OUT=...`) is signed off from there with
 sets the global route's thread count apart from the detailed route's
 (`TOP_ROUTE_THREADS`); each stage repeats exactly at a fixed count.
 
-The top's tree stage stops when the slice pins miss their 370 ps
-insertion budget, which every top since t15 does (see the open items);
-`TOP_CTS_BUDGET_STOP=0` on make's command line lets it go on, as runs
-t18 to t24 did, and `make signoff` reaches the top's GDS only with it.
+When the slice pins miss their 370 ps insertion budget, as every top
+since t15 does (see the open items), the top's tree stage writes a MISS
+line with the figures into its report (`build/bf_top/reports/cts.rpt`)
+and the build goes on. `make signoff` lists the stages' MISS lines after
+the sign-off runs and the own checks, and fails while any is listed.
+`TOP_CTS_BUDGET_STOP=1` on make's command line stops the tree stage at
+the miss instead, for a trial of the tree alone. `make check-budget-gate`
+checks the stage's verdict under make's settings, and
+`make budget-gate-faults` shows it failing with the stop set.
 
 ## Documents
 
