@@ -185,7 +185,7 @@ locked and the core out of reset.
 ``+core_period`` the bench takes ``+period_ns`` as the period of the core
 clock and derives the reference period through the reset value of
 PLL_DIV (0x08A58AAB, a ratio of 8.6466), so 0.94118 ns gives a reference
-period of 8.1380 ns. The slice's own sign-off needs this (section 3.10).
+period of 8.1380 ns. The slice's own sign-off needs this (section 3.11).
 
 All stream and register inputs change at a falling edge of their clock.
 Outputs that leave registers (``laneN_tvalid``, ``laneN_tdata``,
@@ -395,16 +395,20 @@ Run                          Content                                           F
                              complete).
 ``+test=bank_sharing``       Grid and weight writes into the banks that        R3
                              compute reads (section 3.8). Symbol A carries
-                             every layer of the PRBs of slice 3. The grid
-                             words of symbol B for layers 0 to 3 are sent
-                             from subcarrier 200 of A's compute. Lane 4 is
-                             held until 2,000 core cycles after A's last
-                             beat, and the next set's groups 4 to 12 are
-                             sent once lane 4 has sent 191 subcarriers of
-                             A, with lane 0 held and lane 4 paced to a
-                             sample every third cycle meanwhile. B is
-                             checked whole, and symbol C of the next slot
-                             up to subcarrier 96 of lane 4, then cut.
+                             every layer of group s of each slice s but 3 and
+                             of every group of slice 3, sent as one burst for
+                             each slice while nothing is computed, and the
+                             cycles that each beat waits are compared with
+                             the credit model of section 3.9. The grid words
+                             of symbol B for layers 0 to 3 are sent from
+                             subcarrier 200 of A's compute. Lane 4 is held
+                             until 2,000 core cycles after A's last beat, and
+                             the next set's groups 4 to 12 are sent once lane
+                             4 has sent 191 subcarriers of A, with lane 0
+                             held and lane 4 paced to a sample every third
+                             cycle meanwhile. B is checked whole, and symbol
+                             C of the next slot up to subcarrier 96 of lane
+                             4, then cut.
 ===========================  ================================================  ========
 
 3.5 Figures
@@ -537,34 +541,88 @@ to slice 4 when its eight credits are out, or beats are lost and the set
 never completes. The samples of the run are checked by the comparison of
 section 3.1, and the holds and the pacing add no check of their own.
 
-3.9 Results on the RTL
-----------------------
+3.9 Grid credits
+----------------
 
-In run m10, ``signoff run signoff/bf_top.toml --only design,bench -j 4``
-passed five times with the eleven runs of ``design.json``, built by
-Verilator 5.046 on a shared 15-core machine at a load average of 9 to
-12.5. The sign-off command measured 28.8 to 36.3 s of simulation for all
-runs together, against its 40 s, and 35.7 s in the run's whole check at a
-load of about 12 (41.6 s for the bench before run m10 at a load of 4 to
-7).
-The times follow the load of the machine more than the bench, so the
-table gives each run's least CPU time over the five checks.
+While no symbol is computed, the layer stream's rate is set by the
+two-beat input register and the grid credits of the Bananaquit-BF
+interface, section 5.1. The bench models both cycle by cycle. Beats leave
+the register one a cycle, each at the earliest in the cycle after it
+arrived, and ``lyr_tready`` is low in every cycle that begins with two
+beats in the register. The second beat of a grid word (beat 1, 3 or 5 of
+its PRB) leaves only while its slice has one of its eight credits, and
+takes that credit out for 17 cycles to slices 2 and 6 and for 19 cycles
+to slices 3 and 7. The credits of the slices of columns 0 and 1 never
+stop a beat.
+
+In ``bank_sharing`` symbol A follows the passes of the run's first set,
+so nothing is computed while it arrives. It is sent as one burst of whole
+PRBs for each slice, with ``lyr_tvalid`` held high from the first beat of
+a burst to its last, and each burst follows 40 idle cycles, so that it
+starts from an empty register with every credit back. For each beat the
+bench counts the rising edges of the core clock at which the beat waited
+(``lyr_tvalid`` high and ``lyr_tready`` low). The run fails on the first
+beat whose count differs from the model's, and each burst prints its
+measured and expected totals and its first waiting beat. The bursts are
+given in the following table, in the order sent, with the model's
+figures.
+
+=====  ======  ===========================  =====  ===============  =============
+Slice  Column  PRBs, all eight layers       Beats  Waiting cycles   First waiting
+                                                                    beat
+=====  ======  ===========================  =====  ===============  =============
+0      0       0 to 3 (slot start)          192    0                none
+1      1       4 to 7                       192    0                none
+4      0       16 to 19                     192    0                none
+5      1       20 to 23                     192    0                none
+2      2       8 to 11                      192    11               20
+6      2       24 to 27                     192    11               20
+7      3       28 to 31                     192    33               20
+3      3       groups 3, 11, 19, 27 and 35  960    177              20
+               (``tlast`` on the last)
+=====  ======  ===========================  =====  ===============  =============
+
+From the 20th beat on, the model lets a burst to column 2 wait one cycle
+in 17 and a burst to column 3 three cycles in 19, which is the rate of
+the Bananaquit-BF specification, section 8.5. A credit count that is
+reloaded in every cycle, in any one of slices 2, 3, 6 and 7, makes that
+slice's burst fail at beat 20 and passes every other run (run m13).
+
+The model covers only bursts that start from rest. Beats sent while a
+symbol is computed, such as those of symbol B, are not timed, because
+the interface then states only that each beat takes at least two cycles.
+Eight credits spent at most every second cycle last 16 cycles, so a
+credit of column 0 or 1 that came back after up to 16 cycles would never
+stop a beat, and the check cannot tell it from the 12 and 14 cycles of
+the specification, section 8.5.
+
+3.10 Results on the RTL
+-----------------------
+
+In run m13, ``signoff run signoff/bf_top.toml --only design,bench -j 1``
+passed twice with the eleven runs of ``design.json``, built by Verilator
+5.046 on a shared 15-core machine at a load average of 1 to 3. The
+sign-off command measured 30.7 and 31.6 s of simulation for all runs
+together, against its 40 s. With ``-j 8`` and coverage and mutants in
+the same run, at a load of about 9, it measured 37.9 s. The times follow
+the load of the machine more than the bench, so the table gives each
+run's least CPU time over the two checks at ``-j 1``.
 
 ==========================  ==============  ==========  ===================
 Run                         Simulated (us)  CPU (s)     Result
 ==========================  ==============  ==========  ===================
-``workload``                109.9           3.9         pass
+``workload``                109.9           4.0         pass
 ``slot_gain``               80.9            2.7         pass
-``sparse``                  84.8            2.8         pass
-``backpressure +seed=1``    47.8            1.4         pass
-``set_order``               61.0            2.0         pass
-``slot_number``             88.5            2.8         pass
+``sparse``                  84.8            3.1         pass
+``backpressure +seed=1``    47.8            1.5         pass
+``set_order``               61.0            1.9         pass
+``slot_number``             88.5            2.9         pass
 ``core_reset``              141.9           4.1         pass
 ``cfg_reset``               68.2            1.9         pass
-``reset_min +seed=2``       125.2           3.6         pass
-``registers``               31.9            0.8         pass
-``bank_sharing``            69.8            2.1         pass
-Total                       909.9           28.2
+``reset_min +seed=2``       125.2           3.8         pass
+``registers``               31.9            1.1         pass
+``bank_sharing``            71.4            2.2         pass
+Total                       911.5           29.3
 ==========================  ==============  ==========  ===================
 
 The workload run printed the following figures. The subcarrier time and
@@ -580,7 +638,7 @@ Line                                 Value
 ``FIGURE power_pass_cycles``         165
 ===================================  ==========
 
-3.10 The slice's sign-off
+3.11 The slice's sign-off
 -------------------------
 
 ``bf_slice`` has no bench of its own. Its sign-off configuration runs the
@@ -593,16 +651,16 @@ at 0.942 ns, and at 0.9451 ns while PLL_DIV is 8.0 in the ``registers``
 run. Both are within 1% of the slice's period. The slice lists the same
 eleven runs as the top, in the same order.
 
-``signoff run signoff/bf_slice.toml --only lock,design,bench`` passed
-every run and the clock and reset items, with 34.0 s of simulation for
-all runs together. With the core clock right, ``signoff run
-signoff/bf_slice.toml --only power,ir`` took the workload's activity at
-0.942 ns and gave 76.1 mW at TT for one slice (438.8 mW at the 0.108 ns
-clock before), with static drops of 0.63% on VDD and 0.69% on VSS
-against 1%. The SRAMs count only at their stated power, so these figures
+``signoff run signoff/bf_slice.toml --only lock,design,bench,mutants -j 8``
+passed every run and the clock and reset items, with 31.1 s of
+simulation for all runs together (run m13). With the core clock right,
+``signoff run signoff/bf_slice.toml --only power,ir`` took the
+workload's activity at 0.942 ns and gave 76.1 mW at TT for one slice
+(438.8 mW at the 0.108 ns clock before), with static drops of 0.63% on
+VDD and 0.69% on VSS against 1%. The SRAMs count only at their stated power, so these figures
 are estimates.
 
-3.11 Gate netlists
+3.12 Gate netlists
 ------------------
 
 The gate-level runs start every flop and memory from three random states
@@ -632,11 +690,11 @@ times slower than the RTL, and the slice's 88 runs took 976 s with three
 cores. Before the lanes were judged from the close bound, every slice
 run failed at core cycle 2 with a random lane sample.
 
-3.12 Mutants and coverage
+3.13 Mutants and coverage
 -------------------------
 
 With the bench alone, coverage of the RTL reached 99.45% of lines (1,273
-of 1,280) and 96.69% of branches (526 of 544) in run m10.
+of 1,280) and 96.69% of branches (526 of 544) in run m13.
 
 Mutants that a proof showed to be equivalent, or that were set aside by
 the sign-off command's rules, are replaced in the draw and do not count.
@@ -645,10 +703,10 @@ The two draws gave the results in the following table.
 ==============================  ==========  ========  =====  ========  ======
 Level and draw                  Run         Caught    Bar    Percent   Result
 ==============================  ==========  ========  =====  ========  ======
-``bf_top``, all modules         m12         26 of 30  85%    86.7%     pass
-``bf_top``, control logic       m12         16 of 20  70%    80.0%     pass
-``bf_slice``, all modules       present     26 of 30  85%    86.7%     pass
-``bf_slice``, control logic     present     15 of 20  70%    75.0%     pass
+``bf_top``, all modules         m13         26 of 30  85%    86.7%     pass
+``bf_top``, control logic       m13         16 of 20  70%    80.0%     pass
+``bf_slice``, all modules       m13         26 of 30  85%    86.7%     pass
+``bf_slice``, control logic     m13         15 of 20  70%    75.0%     pass
 ==============================  ==========  ========  =====  ========  ======
 
 Top mutant 22 lets a ``tlast`` beat into ``lyr_in`` before the previous
@@ -658,13 +716,17 @@ workload run judged the latency (run m08). Top mutant 13 computes slice
 4's weight credits from slice 0's count, so the top never stops for slice
 4. It survived until lane 4 was paced in ``bank_sharing`` (section 3.8),
 which lets slice 4's buffer fall behind until beats are lost (run m10).
+No mutant of the top's draw lies in the grid credit counts of the
+scatter. A count that is reloaded in every cycle, in all slices or in one
+of slices 2, 3, 6 and 7, passes the ten other runs and fails only the
+credit bursts of ``bank_sharing`` (section 3.9, run m13).
 
 The slice's draw was run on the present bench with
-``signoff run signoff/bf_slice.toml --only lock,design,bench,mutants -j 3``
-over the eleven runs. With the workload run alone it had caught 25 of 30
-and 13 of 20. Mutants 19 and 23 were proved equivalent, and 11 and 101
-were set aside. The survivors of both levels are listed in the following
-table, none of which a test at the ports of ``bf_top`` can reach.
+``signoff run signoff/bf_slice.toml --only lock,design,bench,mutants -j 8``
+over the eleven runs (run m13). With the workload run alone it had
+caught 25 of 30 and 13 of 20. Mutants 19 and 23 were proved equivalent,
+and 11 and 101 were set aside. The survivors of both levels are listed
+in the following table, none of which a test at the ports of ``bf_top`` can reach.
 
 ======================  ==================================  ============================================
 Mutant                  Change                              Reason

@@ -84,6 +84,7 @@ t32e    top      GDS               -68.2     -2.93       -10.9        --        
 r18     slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
 r18k    slice    ECO, stopped      --        --          --           --        173      --
 r18e    slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
+m13     top      bench, mutants    --        --          --           --        --       --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the

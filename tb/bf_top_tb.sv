@@ -46,6 +46,14 @@ module bf_top_tb;
   // Core cycles for the status mirror to follow the core
   localparam int  MIRROR_CYCLES     = 600;
 
+  // Grid credits of a slice and the cycles before a spent one is back, by
+  // column (slice mod 4); 0 where credits are always back in time
+  localparam int  GRID_CREDITS      = 8;
+  localparam int  CREDIT_REUSE_CYCLES [4] = '{0, 0, 17, 19};
+
+  // Idle before a credit burst, longer than any credit takes to come back
+  localparam int  CREDIT_GAP_CYCLES = 40;
+
   // Specification's symbol latency bounds in core cycles, by lanes per slice
   localparam int  LATENCY_BOUND_FOUR_LANES  = 18900;
   localparam int  LATENCY_BOUND_THREE_LANES = 26000;
@@ -285,6 +293,8 @@ module bf_top_tb;
   logic [11:0] probe_q [8][162][12];
   bit          probe_sent [8][162];
   int          probe_prbs [$] = '{0, 4, 8, 12, 16, 20, 24, 28, 160};
+  bit          credit_watch = 1'b0;
+  int          burst_waits [$];
   logic [15:0] storm_gain4 [$];
   logic [15:0] storm_gain5 [$];
   bit          traffic_done = 1'b0;
@@ -388,6 +398,7 @@ module bf_top_tb;
 
     static task automatic lyr_send(input logic [16:0] user, input logic last, input logic [63:0] data,
                                    output bit taken);
+      int waited;
       if (!lyr_aligned) @(negedge west_clk);
       lyr_aligned = 1'b1;
       lyr_tuser  = user;
@@ -396,6 +407,7 @@ module bf_top_tb;
       lyr_tvalid = 1'b1;
       -> drive_ports;
       taken      = 1'b0;
+      waited     = 0;
       forever begin
         @(negedge west_clk);
         if (lyr_ready_edge) begin
@@ -403,9 +415,11 @@ module bf_top_tb;
           break;
         end
         if (stream_abort) break;
+        waited++;
       end
       lyr_tvalid = 1'b0;
       -> drive_ports;
+      if (taken && credit_watch) burst_waits.push_back(waited);
       if (taken) begin
         lyr_taken++;
         progress++;
@@ -984,6 +998,121 @@ module bf_top_tb;
       -> drive_ports;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Grid credits
+    // ------------------------------------------------------------------------
+
+    // Cycles that each beat of a burst to one slice waits at the pin, from an
+    // empty input register and with every credit back. Beats leave the
+    // two-beat register one a cycle, at the earliest in the cycle after they
+    // arrived, and lyr_tready is low while it holds two. The second beat of
+    // each grid word leaves only while a credit is in, and takes it out for
+    // reuse_cycles cycles.
+    static function automatic void credit_burst_model(input int beats, input int reuse_cycles,
+                                                      output int waits [$]);
+      int     held_beat [$];
+      longint held_since [$];
+      longint spent [$];
+      int     offered;
+      int     passed;
+      longint cycle;
+      bit     leaves;
+      bit     arrives;
+
+      waits.delete();
+      for (int beat = 0; beat < beats; beat++) waits.push_back(0);
+      offered = 0;
+      passed  = 0;
+      cycle   = 0;
+      while (passed < beats) begin
+        while (spent.size() > 0 && spent[0] + reuse_cycles <= cycle) void'(spent.pop_front());
+
+        leaves = 1'b0;
+        if (held_beat.size() > 0 && held_since[0] < cycle) begin
+          if (held_beat[0] % 2 == 0 || reuse_cycles == 0) begin
+            leaves = 1'b1;
+          end else if (spent.size() < GRID_CREDITS) begin
+            leaves = 1'b1;
+            spent.push_back(cycle);
+          end
+        end
+
+        arrives = 1'b0;
+        if (offered < beats) begin
+          if (held_beat.size() < 2) arrives = 1'b1;
+          else waits[offered]++;
+        end
+
+        if (leaves) begin
+          void'(held_beat.pop_front());
+          void'(held_since.pop_front());
+          passed++;
+        end
+        if (arrives) begin
+          held_beat.push_back(offered);
+          held_since.push_back(cycle);
+          offered++;
+        end
+        cycle++;
+      end
+    endfunction
+
+    static function automatic string beat_text(input int beat);
+      if (beat == 0) return "none";
+      return $sformatf("%0d", beat);
+    endfunction
+
+    // Whole PRBs of one slice, sent with lyr_tvalid held high after an idle
+    // that empties the input register and brings every credit back. The
+    // cycles each beat waited must be those of the model.
+    static task automatic send_credit_burst(input int slot, input bit slot_start, input logic [7:0] layers,
+                                            input int prbs [$], input bit last);
+      int slice;
+      int column;
+      int expected [$];
+      int waited_total;
+      int expected_total;
+      int waited_first;
+      int expected_first;
+
+      slice  = (prbs[0] / 4) % 8;
+      column = slice % 4;
+      foreach (prbs[index]) begin
+        if ((prbs[index] / 4) % 8 != slice) fail($sformatf("credit burst: PRB %0d is not of slice %0d", prbs[index], slice));
+      end
+
+      lyr_idle(CREDIT_GAP_CYCLES);
+      burst_waits.delete();
+      credit_watch = 1'b1;
+      send_identity_prbs(slot, slot_start, layers, prbs, last);
+      credit_watch = 1'b0;
+      if (burst_waits.size() != 6 * $countones(layers) * prbs.size()) begin
+        fail($sformatf("credit burst to slice %0d cut after %0d beats", slice, burst_waits.size()));
+      end
+      credit_burst_model(burst_waits.size(), CREDIT_REUSE_CYCLES[column], expected);
+
+      waited_total   = 0;
+      expected_total = 0;
+      waited_first   = 0;
+      expected_first = 0;
+      foreach (expected[beat]) begin
+        waited_total   += burst_waits[beat];
+        expected_total += expected[beat];
+        if (waited_first == 0 && burst_waits[beat] != 0) waited_first = beat + 1;
+        if (expected_first == 0 && expected[beat] != 0) expected_first = beat + 1;
+      end
+      $display("grid credits, slice %0d (column %0d): %0d beats waited %0d cycles (expected %0d), first waiting beat %s (expected %s)",
+               slice, column, burst_waits.size(), waited_total, expected_total, beat_text(waited_first),
+               beat_text(expected_first));
+
+      foreach (expected[beat]) begin
+        if (burst_waits[beat] != expected[beat]) begin
+          fail($sformatf("grid credits, slice %0d: beat %0d of the burst waited %0d cycles, expected %0d (%0d in all, expected %0d)",
+                         slice, beat + 1, burst_waits[beat], expected[beat], waited_total, expected_total));
+        end
+      end
+    endtask
+
     static task automatic probe(input int slot, input int variant, input logic [7:0] layers, input bit drain);
       phase = $sformatf("bench-made slot %0d", slot);
       stream_abort = 1'b0;
@@ -1139,12 +1268,14 @@ module bf_top_tb;
 
     // Grid bank 2 and weight bank 1 of a slice each hold the end of half 0 and
     // the start of half 1, and compute reads win them. Symbol A fills slice 3
-    // and is computed from grid half 0 and the first set. Late in A, when
-    // local group 4 is read, the grid words of symbol B for layers 0 to 3 and
-    // the next set's groups 4 and 12 for slice 4 are sent, and both land in
-    // those banks. Symbol B is checked whole and symbol C, with the next set,
-    // up to the end of group 12 on lane 4. The layer 7 words of B are sent
-    // early, which meets the reads of A if A had been given half 1.
+    // and is computed from grid half 0 and the first set. Nothing is computed
+    // while A arrives, so A also carries one group of every other slice, and
+    // each slice's beats come as a burst timed against the grid credits. Late
+    // in A, when local group 4 is read, the grid words of symbol B for layers
+    // 0 to 3 and the next set's groups 4 and 12 for slice 4 are sent, and both
+    // land in those banks. Symbol B is checked whole and symbol C, with the
+    // next set, up to the end of group 12 on lane 4. The layer 7 words of B
+    // are sent early, which meets the reads of A if A had been given half 1.
     //
     // Lane 4 is held for long after A's last beat while the other lanes run,
     // so the next set's groups are timed from the subcarriers that lane 4 has
@@ -1159,6 +1290,9 @@ module bf_top_tb;
       int     slice4_prbs [$];
       int     late_prbs [$];
       int     group7_prbs [$];
+      int     burst_order [$];
+      int     burst_prbs [$];
+      int     a_prbs [$];
       longint a_end;
       longint lane4_start;
       int     lane4_left;
@@ -1171,7 +1305,13 @@ module bf_top_tb;
       late_prbs   = slice3_prbs[0:15];
       group7_prbs = slice3_prbs[16:19];
 
-      // Symbol A, every layer of slice 3
+      // Symbol A, group s of each slice s but slice 3, then every group of
+      // slice 3, all layers, one burst for each slice
+      burst_order = '{0, 1, 4, 5, 2, 6, 7};
+      foreach (burst_order[index]) begin
+        for (int prb = 4 * burst_order[index]; prb < 4 * burst_order[index] + 4; prb++) a_prbs.push_back(prb);
+      end
+      a_prbs = {a_prbs, slice3_prbs};
       lyr_aligned = 1'b0;
       wgt_aligned = 1'b0;
       send_identity_set(slot, 1);
@@ -1180,8 +1320,16 @@ module bf_top_tb;
       lane_held       = 8'h10;
       lane_ready_mode = 3;
       lyr_aligned = 1'b0;
-      send_identity_symbol(slot, 1'b1, 1, 8'hFF, slice3_prbs);
+      phase = "grid credit bursts of symbol A";
+      plan_identity_symbol(8'hFF, a_prbs);
+      expect_identity_symbol(1);
+      foreach (burst_order[index]) begin
+        burst_prbs = a_prbs[4 * index : 4 * index + 3];
+        send_credit_burst(slot, index == 0, 8'hFF, burst_prbs, 1'b0);
+      end
+      send_credit_burst(slot, 1'b0, 8'hFF, slice3_prbs, 1'b1);
       a_end = core_cycle;
+      phase = "writes into the shared banks";
 
       fork
         begin
