@@ -85,6 +85,7 @@ r18     slice    GDS and views     +10.7     0.0         +3.4         --        
 r18k    slice    ECO, stopped      --        --          --           --        173      --
 r18e    slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
 m13     top      bench, mutants    --        --          --           --        --       --
+t35     top      clock tree        -127.2    -24.29      -56.3        --        --       8,649
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -259,3 +260,10 @@ Run r18k is the ECO on r18's routed database with the untouched wires
 kept, which stopped on 173 markers that the router left on kept wires;
 run r18e is r18's ECO again on the flow of commit a5629e4, with views
 equal to r18's byte for byte (``runs/r18_slice_eco_wires.rst``).
+
+Run m13 times the layer stream's waits for grid credits in the bench's
+``bank_sharing`` run (``runs/m13_grid_credits.rst``). Run t35 builds the
+slice to its scan views and the top through its tree stage from a clean
+build folder with make's settings; the tree stage writes its missed
+insertion budget as a MISS line and goes on (``runs/t35_tree_budget_miss.rst``).
+Its columns are the tree stage's after repair, on the slice's scan views.

@@ -56,8 +56,8 @@ so far; its ECO (run t32e, the flow of commit 8f536df) ended with
 so. Sign-off's partial run and ir on t32e, and t33's ECO, did not end
 with a kept result, so t32e has no sign-off figure. Run t33 is t32's
 placement with the tree stage of commit 455db9a, routed
-(`runs/t32_top_route.rst`). The testbench figures are from runs m11 and
-m12. CI (`.ci/run` in a clean clone with an empty HOME) is given below
+(`runs/t32_top_route.rst`). The testbench figures are from runs m11 to
+m13. CI (`.ci/run` in a clean clone with an empty HOME) is given below
 the lists.
 
 Closed:
@@ -75,6 +75,15 @@ Closed:
   branches) and both mutant draws (26 of 30, 16 of 20) are unchanged on
   the new RTL (runs m11, m12), and the draw's four survivors change no
   output in any cycle of the eleven runs (run m12);
+- the grid credits are timed at the layer port: `bank_sharing` sends a
+  burst to each slice while nothing is computed and compares every
+  beat's waits at `lyr_tready` with a model of the input register and
+  the credits of the interface, section 5.1 (run m13,
+  `runs/m13_grid_credits.rst`). A credit count reloaded in every cycle,
+  in all slices or in any one of slices 2, 3, 6 and 7, fails the run;
+  the bench before it passed with that fault. Bursts sent while a symbol
+  is computed are not timed, and a late credit of columns 0 and 1 (up to
+  16 cycles) cannot be seen at the ports;
 - the top's route stage ends on its own: setup repair on the global
   routes ends, and hold there is mended in three bounded rounds of
   buffer chains sized to each endpoint's shortfall, in place of
@@ -204,7 +213,20 @@ Open (each row in `signoff/pending`):
 - clock insertion (R6): the slice pins at 455.7 to 510.4 ps in t32e's
   final stage (548 to 600 ps extracted in t29e) against 370 ps, after four attempts (t18 to t20, t22), limited
   by the trunk from the PLL corner to the farthest tap; the slice's own
-  tree reaches its flops at 290 ps against 225 ps (r17);
+  tree reaches its flops at 290 ps against 225 ps (r17). The tree stage
+  lists the miss as a MISS line and the build goes on, and `make signoff`
+  fails on it;
+- `make signoff` end to end: since the tree stage goes on past the
+  missed budget (commit bcd14da), no machine has yet run the whole target
+  from a clean checkout. Run t35 built the slice to its scan views and
+  the top through `make top-cts` in a clean build folder with make's
+  settings: the tree stage wrote its MISS line (505.7 to 528.0 ps) and
+  went on, and the target ended with exit status 0
+  (`runs/t35_tree_budget_miss.rst`). The stages after the tree ran with the same
+  setting in earlier runs (t32e to GDS, t34 to the ECO's detailed route,
+  whose build is gone), `make handoff` last ran on t15 (run h01), and
+  sign-off's whole run last ran on the top of run t13, whose figures
+  `runs/signoff.csv` holds;
 - the top's sign-off: partial runs only. The project's flat timing and
   clock insertion checks on t29e with r17's slice
   (`runs/t29e_own_checks.txt`): func setup -310.5 ps at SS, func hold
@@ -247,9 +269,9 @@ in the following table.
 | Slice workload power | -- | 76.3 mW at TT, IR within the sign-off's 1% at the top's landings | r17 sign-off |
 | VDDA drop | 1% at 6 mA | 1.0023% (7.02 mV) at the PLL, fed at the pad (sign-off's ir); 0.472% with the M8 straps added to a copy of t30e | t30e, t31 |
 | Routing layers | slice M1-M6, top M1-M7 | slice M1-M6 and top M1-M7, each with 0 markers left by the router | r17, t26 |
-| Coverage | 90% of lines and branches | 99.45% lines, 96.69% branches | m11 |
-| Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30), 80% (16 of 20); slice passed in r17's sign-off run | m12, r17 sign-off |
-| Bench run time | all runs under 40 s | 34.6 s for the eleven runs together, the longest 6.9 s | m12 |
+| Coverage | 90% of lines and branches | 99.45% lines, 96.69% branches | m13 |
+| Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30), 80% (16 of 20); slice 87% (26 of 30), 75% (15 of 20) | m13 |
+| Bench run time | all runs under 40 s | 30.7 and 31.6 s for the eleven runs together at `-j 1`, 37.9 s beside coverage and the draw at `-j 8` and a load of about 9, the longest run 6.9 s | m13 |
 
 SRAM timing and power rest on the kit's typical-only fakeram views, so
 every figure that depends on them is an estimate.
