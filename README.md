@@ -239,10 +239,9 @@ Open (each row in `signoff/pending`):
   arc from `lyr_tlast` to `lyr_tready`, which the RTL no longer has
   since the readies leave flops (run m06).
 
-CI passed all eight steps on 118ae79 in a clean clone with an empty
-HOME, its first step now with coverage (598 s for lock, design, bench,
-coverage and mutants); the commits after it change documents and
-records only.
+CI passed all nine steps on 23c7f06 in a clean clone with an empty
+HOME (995 s, 534 s of it for lock, design, bench, coverage and mutants);
+the commits after it change documents only.
 
 ## Targets and measured results
 
