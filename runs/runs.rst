@@ -86,6 +86,8 @@ r18k    slice    ECO, stopped      --        --          --           --        
 r18e    slice    GDS and views     +10.7     0.0         +3.4         --        0        7,610
 m13     top      bench, mutants    --        --          --           --        --       --
 t35     top      clock tree        -127.2    -24.29      -56.3        --        --       8,649
+t35     top      global route      -120.0    -0.45       -30.1        0         --       8,871
+t35     top      detailed route    --        --          --           --        0        --
 ======  =======  ================  ========  ==========  ===========  ========  =======  =============
 
 Runs r01 to r04 and t01 to t02 followed the first synthesis through the
@@ -266,4 +268,5 @@ Run m13 times the layer stream's waits for grid credits in the bench's
 slice to its scan views and the top through its tree stage from a clean
 build folder with make's settings; the tree stage writes its missed
 insertion budget as a MISS line and goes on (``runs/t35_tree_budget_miss.rst``).
-Its columns are the tree stage's after repair, on the slice's scan views.
+Its columns are the tree stage's after repair, on the slice's scan views,
+then the global routes' after repair and the detailed route's markers.

@@ -11,7 +11,7 @@ stitching ran on commit 26bc6ae, the tree stage and the shift session on
 commit bcd14da, whose tree stage writes a missed budget into its report
 and goes on. The slice's views come from its scan database, not from a
 routed slice, so this top's timing is not comparable with t25 to t34 and
-the run went no further than the tree.
+the run went no further than the detailed route.
 
 Stage times: top synthesis 38 s, global placement 528 s, detail placement
 616 s, scan 471 s, tree stage 886 s, shift session 467 s. ``make top-cts`` ended
@@ -37,9 +37,26 @@ Before commit bcd14da the same stage, with make's settings, stopped at
 this point with "cts: slice pins over the 370 ps insertion budget", so
 ``make signoff`` ended in the tree stage.
 
+Routes
+======
+
+``make top-route`` then ran both route stages at make's twelve threads
+from that database, with the stop setting unchanged. The global route
+converged with 0 overflow in 4,322 s, and the detailed route ended with
+0 markers in 3,390 s. The global route's report reads, after the clock
+balance and repair (``build/bf_top/reports/groute.rpt``)::
+
+    groute   insertion at 8 block pins  min 526.8  mean 538.9  max 548.6 ps  spread 21.8 ps  budget 370 ps  FAIL
+    groute   overflow 0
+    repaired SS  setup  wns   -120.0 ps  tns     -446.1 ps
+    repaired SS  hold   wns      7.2 ps  tns        0.0 ps
+    repaired FF  setup  wns    140.3 ps  tns        0.0 ps
+    repaired FF  hold   wns    -30.1 ps  tns     -437.0 ps
+    repaired cells 64064  cell area 8871.3 um2
+
 Not run
 =======
 
-The global and detailed routes, the ECO, the flavour swaps, the final
-stage, the hand-off views and both sign-off runs were not run on this
-build. ``make signoff`` as a whole has not yet run from a clean checkout.
+The ECO, the flavour swaps, the final stage, the hand-off views and both
+sign-off runs were not run on this build. ``make signoff`` as a whole
+has not yet run from a clean checkout.

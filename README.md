@@ -221,8 +221,9 @@ Open (each row in `signoff/pending`):
   from a clean checkout. Run t35 built the slice to its scan views and
   the top through `make top-cts` in a clean build folder with make's
   settings: the tree stage wrote its MISS line (505.7 to 528.0 ps) and
-  went on, and the target ended with exit status 0
-  (`runs/t35_tree_budget_miss.rst`). The stages after the tree ran with the same
+  went on, and the target ended with exit status 0; `make top-route`
+  then routed it with 0 overflow and 0 markers
+  (`runs/t35_tree_budget_miss.rst`). The stages after the route ran with the same
   setting in earlier runs (t32e to GDS, t34 to the ECO's detailed route,
   whose build is gone), `make handoff` last ran on t15 (run h01), and
   sign-off's whole run last ran on the top of run t13, whose figures
